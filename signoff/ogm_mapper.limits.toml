@@ -71,3 +71,9 @@ max = 200
 [[goal]]
 figure = "bench_stamp_interval_x100"
 max = 200
+
+# OUTLINE
+# Fixed at RTL freeze: 238.14 x 158.76 um, 1.5:1, from 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 37807.2
