@@ -28,8 +28,8 @@ $(PNR_DIR)/1_floorplan.hash: $(SYNTH_NETLIST)
 # The placed netlist holds the scan flops and chains, which the RTL lacks, so it is compared with scan_en held
 # low and the scan outputs taken off both sides.
 equivalence:
-	$(MAKE) $(EQCHECK_PASS) EQCHECK_NETLIST=$(PNR_DIR)/3_place.v EQCHECK_CONSTANTS='{scan_en: 0}' \
-		EQCHECK_REMOVE_PORTS=scan_out
+	$(MAKE) $(EQUIV_PASS) EQUIV_NETLIST=$(PNR_DIR)/3_place.v EQUIV_CONSTANTS='{scan_en: 0}' \
+		EQUIV_REMOVE_PORTS=scan_out
 
 $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 

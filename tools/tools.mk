@@ -46,47 +46,44 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_LIBS) tools/synth.tcl $(wildcard constrai
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the real build
 # folder with its inputs copied one level below.
 EQCHECK ?= eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
-EQCHECK_DIR ?= $(shell realpath -m build/eqcheck)
-EQCHECK_CONSTANTS ?=
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR ?= $(shell realpath -m build/eqcheck)
+EQUIV_CONSTANTS ?=
 # An x of the RTL (a read past the end of an array, say) may take any value in the netlist only where the
 # reference's findings name one.
-EQCHECK_GOLDEN_X ?= $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings \
+EQUIV_GOLDEN_X ?= $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings \
 	&& echo dont_care || echo free)
-EQCHECK_REMOVE_PORTS ?=
-EQCHECK_WALL ?= 3600
-EQCHECK_THREADS ?= $(SYNTH_THREADS)
-EQCHECK_LIBS = $(realpath $(SYNTH_LIBS))
-EQCHECK_PASS = $(EQCHECK_DIR)/pass
+EQUIV_REMOVE_PORTS ?=
+EQUIV_WALL ?= 3600
+EQUIV_THREADS ?= $(SYNTH_THREADS)
+EQUIV_LIBS = $(realpath $(SYNTH_LIBS))
+EQUIV_PASS = $(EQUIV_DIR)/pass
 
-EQCHECK_REF_CMD = $(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
-	$(addprefix --remove-port ,$(EQCHECK_REMOVE_PORTS)) --threads $(EQCHECK_THREADS) \
-	--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_RTL)
+EQUIV_REF_CMD = $(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	$(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) --threads $(EQUIV_THREADS) \
+	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL)
 
 # Ports that layout rewires (the scan outputs) leave the netlist copy as plain wires, as --remove-port takes
 # them off the reference.
-EQCHECK_STRIP_CMD = python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
-	[text := re.sub(r"(module\s+\w+\s*\([^;]*?)\b" + port + r"\b\s*,?\s*", r"\1", text, count=1) for port in sys.argv[2:]]; \
-	[text := re.sub(r"\boutput(\s*(\[[^]]*\])?\s*)" + port + r"\s*;", r"wire\1" + port + ";", text, count=1) for port in sys.argv[2:]]; \
-	open(path, "w").write(re.sub(r",\s*\);", ");", text, count=1))' $(EQCHECK_DIR)/in/net.v $(EQCHECK_REMOVE_PORTS)
+EQUIV_STRIP_CMD = python3 tools/strip_ports.py $(EQUIV_DIR)/in/net.v $(EQUIV_REMOVE_PORTS)
 
-EQCHECK_JOB_CMD = sed -e 's|@TOP@|$(SYNTH_TOP)|' \
-	-e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)',)|; s|,]|]|" \
-	-e 's|@WALL@|$(EQCHECK_WALL)|; s|@THREADS@|$(EQCHECK_THREADS)|' -e "s|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|" \
-	$(if $(EQCHECK_CONSTANTS),-e 's|@CONSTANTS@|$(EQCHECK_CONSTANTS)|',-e '/@CONSTANTS@/d') \
-	tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+EQUIV_JOB_CMD = sed -e 's|@TOP@|$(SYNTH_TOP)|' \
+	-e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" \
+	-e 's|@WALL@|$(EQUIV_WALL)|; s|@THREADS@|$(EQUIV_THREADS)|' -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
+	$(if $(EQUIV_CONSTANTS),-e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|',-e '/@CONSTANTS@/d') \
+	tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 
-$(EQCHECK_PASS): $(EQCHECK_NETLIST) $(SYNTH_RTL) $(SYNTH_LIBS) tools/eqcheck.yaml.in
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	$(EQCHECK_REF_CMD) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -30 $(EQCHECK_DIR)/ref.log; exit 1; }
-	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
-	$(if $(EQCHECK_REMOVE_PORTS),$(EQCHECK_STRIP_CMD))
-	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
-	$(EQCHECK_JOB_CMD)
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
-	tail -5 $(EQCHECK_DIR)/eqcheck.log
+$(EQUIV_PASS): $(EQUIV_NETLIST) $(SYNTH_RTL) $(SYNTH_LIBS) tools/eqcheck.yaml.in tools/strip_ports.py
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -30 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_REMOVE_PORTS),$(EQUIV_STRIP_CMD))
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(EQUIV_JOB_CMD)
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/eqcheck.log
 	touch $@
 
 # SIMULATION
