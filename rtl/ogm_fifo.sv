@@ -160,13 +160,26 @@ module ogm_fifo (
   assign full = level == 8'd128;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A random start state need not hold these checks, and the reset synchronizer's own start bits
+  // can raise rst for up to two edges, so the checks apply once rst has been high at three edges in
+  // a row.
+  bit [1:0] reset_edges = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 2'd3) begin
+      reset_edges <= rst ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 2'd3 && !rst) begin
       assert (!(push & full));
       assert (stored <= level);
       assert (!(incoming & head_valid & next_valid));
       assert (!(next_valid & ~head_valid));
     end
   end
+`endif
 
 endmodule

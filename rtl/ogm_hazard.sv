@@ -393,8 +393,20 @@ module ogm_hazard #(
     end
   end
 
+`ifndef SYNTHESIS
+  // A random start state need not hold these checks, and the reset synchronizer's own start bits
+  // can raise rst for up to two edges, so the checks apply once rst has been high at three edges in
+  // a row.
+  bit [1:0] reset_edges = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 2'd3) begin
+      reset_edges <= rst ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 2'd3 && !rst) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         assert (!(allocate[entry] && allocated_q[entry] && !release_entry[entry]))
           else $error("queue entry %0d allocated twice without release", entry);
@@ -413,5 +425,6 @@ module ogm_hazard #(
         else $error("stamp issued against a distance-2 write");
     end
   end
+`endif
 
 endmodule

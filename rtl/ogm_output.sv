@@ -117,11 +117,24 @@ module ogm_output #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A random start state need not hold these checks, and the reset synchronizer's own start bits
+  // can raise rst for up to two edges, so the checks apply once rst has been high at three edges in
+  // a row.
+  bit [1:0] reset_edges = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 2'd3) begin
+      reset_edges <= rst ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 2'd3 && !rst) begin
       assert (!(slot_done && full_count_q == 2'(SLOTS)))
         else $error("swept word written with every output slot full");
     end
   end
+`endif
 
 endmodule

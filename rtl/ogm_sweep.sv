@@ -187,8 +187,20 @@ module ogm_sweep #(
   assign sweep_active = active_q && !clear_mode_q;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A random start state need not hold these checks, and the reset synchronizer's own start bits
+  // can raise rst for up to two edges, so the checks apply once rst has been high at three edges in
+  // a row.
+  bit [1:0] reset_edges = 2'd0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 2'd3) begin
+      reset_edges <= rst ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 2'd3 && !rst) begin
       assert (!(slot_release && credits_q == CREDIT_BITS'(OUTPUT_SLOTS)))
         else $error("output credit returned with every slot free");
       assert (!(frame_start && clear_start))
@@ -197,5 +209,6 @@ module ogm_sweep #(
         else $error("frame sweep ended with no boundary pending");
     end
   end
+`endif
 
 endmodule

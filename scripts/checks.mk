@@ -17,10 +17,10 @@ CHECK_DEF ?= $(PNR_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 
 .PHONY: own-checks own-checks-fails clock-report clock-report-fails cell-report cell-report-fails \
-	scan-sim scan-sim-fails reset-sim reset-sim-fails
+	scan-sim scan-sim-fails reset-sim reset-sim-fails reset-sim-random reset-sim-random-fails
 
-own-checks: clock-report cell-report scan-sim reset-sim
-own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails
+own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random
+own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails
 
 # CELL MODELS
 # The kit models the R flavor only. The L and SL copies differ from it in the cell names alone.
@@ -133,6 +133,31 @@ reset-sim: $(RESET_NETLIST) $(CHECKS_CELL_MODELS) tb/ogm_reset_tb.sv
 	echo "Netlist $(RESET_NETLIST):"; grep -m5 "RESET ERROR" $(RESET_DIR)/netlist.log; tail -4 $(RESET_DIR)/netlist.log; \
 	grep -q "^RESET PASS" $(RESET_DIR)/rtl.log && grep -q "^RESET PASS" $(RESET_DIR)/netlist.log && exit $$status; \
 	exit 1
+
+# The same on the RTL from random start values, so that the design's own assertions, which hold only
+# from reset on, are checked from the first cycle after reset.
+RESET_RANDOM_SEEDS ?= 1 2 3
+
+reset-sim-random: $(CHECKS_CELL_MODELS) tb/ogm_reset_tb.sv
+	@mkdir -p $(RESET_DIR)
+	for seed in $(RESET_RANDOM_SEEDS); do \
+		$(call checks_sim,$(CHECKS_MACRO_MODELS) $(CHECKS_RTL) $(RESET_ICG_MODEL) tb/ogm_reset_tb.sv \
+			$(call checks_random_start,$$seed,ogm_mapper),ogm_reset_tb,+random_start,$(RESET_DIR)/random$$seed.log) \
+			|| { grep -m5 "ERROR" $(RESET_DIR)/random$$seed.log; exit 1; }; \
+		echo "random start $$seed: $$(tail -1 $(RESET_DIR)/random$$seed.log)"; \
+	done
+
+# A hazard queue whose allocation history comes out of reset set must trip its assertion at the first
+# cycle after reset, from a random start.
+reset-sim-random-fails: tb/ogm_reset_tb.sv
+	@mkdir -p $(RESET_DIR)/fails
+	sed "s/allocated_before_q <= '0;/allocated_before_q <= '1;/" rtl/ogm_hazard.sv > $(RESET_DIR)/fails/ogm_hazard.sv
+	! cmp -s rtl/ogm_hazard.sv $(RESET_DIR)/fails/ogm_hazard.sv
+	if $(call checks_sim,$(CHECKS_MACRO_MODELS) $(filter-out rtl/ogm_hazard.sv,$(CHECKS_RTL)) \
+		$(RESET_DIR)/fails/ogm_hazard.sv $(RESET_ICG_MODEL) tb/ogm_reset_tb.sv \
+		$(call checks_random_start,1,ogm_mapper),ogm_reset_tb,+random_start,$(RESET_DIR)/fails/random.log); then \
+		echo "random start run passed a hazard queue reset to the wrong history"; exit 1; fi
+	grep -m3 "not filled at the edge after its allocation" $(RESET_DIR)/fails/random.log
 
 # tri_tready loaded with an unknown value in reset, in place of zero, must fail the RTL run.
 reset-sim-fails: tb/ogm_reset_tb.sv

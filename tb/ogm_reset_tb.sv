@@ -50,6 +50,7 @@ module ogm_reset_tb;
   int cycles_limit = 5000;                    // for tri_tready to rise after both resets have ended
   int core_reset_cycles = 4;                  // the minimum length, in cycles of the reset's own clock
   int ring_reset_cycles = 4;
+  bit random_start;                           // the simulator starts the design from random values, not unknown
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -57,6 +58,7 @@ module ogm_reset_tb;
     void'($value$plusargs("cycles_limit=%d", cycles_limit));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
+    random_start = $test$plusargs("random_start");
     forever begin
       #(core_period_ns * 0.5ns);
       core_clk = ~core_clk;
@@ -203,7 +205,7 @@ module ogm_reset_tb;
     end else begin
       fail($sformatf("tri_tready still low %0d core cycles after the resets ended", cycles_limit));
     end
-    if (!start_unknown || !core_checked || !ring_checked || errors != 0) begin
+    if ((!start_unknown && !random_start) || !core_checked || !ring_checked || errors != 0) begin
       $error("RESET FAIL: %0d errors", errors);
     end else begin
       $display("RESET PASS");
