@@ -1,7 +1,6 @@
-# CLOCKS
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+# Each mode's file creates its clocks before it reads this one.
 
+# UNCERTAINTY
 # Until the tree is built, setup also carries the 60 ps of skew that the tree is planned for, so that placed
 # timing is not better than routed timing will be.
 set planned_skew 60.0
@@ -27,18 +26,3 @@ set crossing_bound 938.0
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
-# A zero delay on the reset pins gives the placer's timer a launch for the bounded path, so their synchronizers
-# are not left as unconstrained endpoints. The maximum delay above still sets the bound.
-set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-
-# CROSSINGS
-# core_clk and ring_clk come from unrelated sources. Every path between them ends in a two-flop synchronizer
-# or in data that the four-phase handshake holds, so it is bounded to one core period and has no hold check.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# The same bound from the ring side into the core synchronizers and the held configuration data.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold between unrelated clocks has no meaning, core to ring.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Hold between unrelated clocks has no meaning, ring to core.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

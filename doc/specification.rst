@@ -165,8 +165,12 @@ so there are no lockup latches. The first stage of every synchronizer and the re
 ASAP7's scan flop has only an inverted output, so the chains invert at every stage, which the shift test accounts for.
 Clock gates are ``ogm_clock_gate`` wrappers on ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``.
 
-``scan_en`` is held at 0 by case analysis in the ``func`` mode and is free in ``shift``, where both clocks run at
-10 ns and every port has a 5 ns budget. In ``func`` the scan ports have the core budgets like every other port.
+``scan_en`` is held at 0 by case analysis in the ``func`` mode and is free in ``shift``. In ``shift`` the chip drives
+``core_clk`` and ``ring_clk`` from one test clock, so the mode has a single 10 ns clock, ``scan_clk``, on both pins, and
+every port, ``scan_en`` included, has a 5 ns budget against it. Paths between the two trees are then ordinary paths of
+one clock with a hold check. To keep them short of hold buffers, the layout delays the ring tree at its root until
+its mean insertion at SS matches the core tree's, so both pins see the same insertion. In ``func`` the scan ports have
+the core budgets like every other port, and the ring chain's ports the ring budgets.
 
 Floorplan
 ---------
@@ -220,6 +224,16 @@ Power
 
 The sign-off power budget counts 3 mW for each grid bank and 1 mW for each FIFO macro on top of the cells' own
 power, and static IR drop must stay within 2% on each rail.
+
+The grid has M1 and M2 rails on every row boundary (0.27 um apart, alternating VDD and VSS), M9 straps 1.6 um wide
+every 5.4 um for each net, and M8 lines midway between the rails. Each rail meets each strap of its net through a
+stack of single cuts, whose M8 landing is 40 nm tall and centred on the rail. An M8 line of width w is therefore
+0.135 - w/2 - 0.020 um from the landings on either side, whichever net they belong to. The deck's M8 spacing grows
+with the width of the edges that face each other, to 80 nm for edges of 80 to 120 nm (M8.S.5), and the ends of a line
+are edges of its own width. We take w = 64 nm, which leaves 83 nm, so every M8 spacing rule up to M8.S.5 is met with
+margin whatever the edge, including at line ends beside the macros' keep-outs. The 80 nm lines of the first layouts
+left 75 nm. The rules for wider edges (M8.S.6 to M8.S.8) are broken by the stock grid too, and the sign-off deck
+does not judge them.
 
 Replay models
 -------------

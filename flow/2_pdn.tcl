@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails reach the M9 straps by single-cut stacks of minimum width, which leave M3 to M7 nearly
-# free. M8 runs as narrow lines midway between the rails, so the stacks of the other net pass
-# beside it instead of through it.
+# free. M8 runs as narrow lines midway between the rails, so the stacks of both nets pass beside
+# them, 83 nm from each line's edge.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

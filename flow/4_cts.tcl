@@ -190,6 +190,37 @@ detailed_placement
 set ::clock_tree_built 1
 load_scenes
 estimate_parasitics -placement
+
+# RING CLOCK DELAY
+# In shift one test clock drives both clock pins. Buffers at the ring clock's root bring its mean
+# insertion at the slow corner up to the core tree's, so that the paths between the trees and the
+# ring ports see about the skew of one tree.
+set scene func_$corner
+set core_latency [mean_clock_latency $clock_pin $scene]
+set ring_latency [mean_clock_latency $scan_ring_clock $scene]
+set ring_pin_box [[lindex [[$block findBTerm $scan_ring_clock] getBPins] 0] getBBox]
+set ring_x [to_microns [$ring_pin_box xCenter]]
+set ring_y [expr {[to_microns [[$block getCoreArea] yMin]] + 1.0}]
+set ring_delays 0
+set step 0.0
+while {$ring_latency + $step / 2.0 < $core_latency} {
+    if {$ring_delays == $ring_delay_limit} {
+        error "ring clock still [expr {$core_latency - $ring_latency}] ps early after $ring_delays buffers"
+    }
+    set ring_net [[$block findBTerm $scan_ring_clock] getNet]
+    set buffer [insert_buffer -buffer_cell $ring_delay_cell -net [$ring_net getName] \
+        -location [list $ring_x $ring_y] -buffer_name clock_ring_delay -net_name clock_ring_delay_net]
+    set_dont_touch $buffer
+    incr ring_delays
+    estimate_parasitics -placement
+    set previous $ring_latency
+    set ring_latency [mean_clock_latency $scan_ring_clock $scene]
+    set step [expr {$ring_latency - $previous}]
+}
+puts [format "ring clock delay: %d buffers, mean insertion %.1f ps against %.1f ps of the core tree" \
+    $ring_delays $ring_latency $core_latency]
+detailed_placement
+
 report_clock_figures 4_cts_tree
 
 repair_design

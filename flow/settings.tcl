@@ -52,7 +52,7 @@ set clock_pin_inset 2.0                    ;# from the east edge of the die
 
 # POWER
 set rail_width 0.018
-set mesh_width 0.08                        ;# M8 lines between the rails
+set mesh_width 0.064                       ;# M8 lines midway between the rails
 set strap_width 1.6                        ;# M9
 set strap_pitch 5.4                        ;# between M9 straps of one net, less than a channel's rows
 set stack_max_columns 1                    ;# one cut a level, so no cut spacing applies in a stack
@@ -111,6 +111,8 @@ set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 set clock_trunk_spacing 2                  ;# multiple of the layer's own spacing
 set clock_cluster_size 20
 set clock_cluster_diameter 30.0
+set ring_delay_cell BUFx4_ASAP7_75t_SL     ;# delays the ring tree to the core tree's insertion
+set ring_delay_limit 30                    ;# most buffers in that delay
 
 # REPAIR AFTER THE TREE
 set setup_margin 10.0
@@ -132,6 +134,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # CORNERS
 set fast_corner FF
 set corner_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} ;# file dates
-# The flow's constraints time scan_en as a core input at the func budgets, which covers the shift
-# mode's paths, so the repairs time that one mode at both corners.
-set timing_modes [list func $sdc_file]
+# The flow's constraints time scan_en as a core input at the func budgets. The shift mode is timed
+# as well, because there one test clock drives both trees, so paths between them have a hold check.
+set timing_modes [list func $sdc_file shift [file join [file dirname $sdc_file] ogm_mapper_shift.sdc]]

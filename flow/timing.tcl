@@ -58,15 +58,20 @@ proc load_scenes {} {
 # CLOCK NETWORK
 # Pins from each clock port through buffers, inverters and clock gates to the register and macro
 # clock pins.
-proc clock_network {} {
+proc clock_network {{ports {}}} {
     set block [ord::get_db_block]
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            set bterm [$block findBTerm [get_full_name $source]]
-            if {$bterm ne "NULL"} {
-                lappend nets [$bterm getNet]
+    if {![llength $ports]} {
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend ports [get_full_name $source]
             }
+        }
+    }
+    set nets {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL"} {
+            lappend nets [$bterm getNet]
         }
     }
     set pins {}
@@ -125,6 +130,20 @@ proc clock_slew {pin scene} {
         set worst [expr {max($worst, $early, $late)}]
     }
     return $worst
+}
+
+# Mean insertion over the registers and macros behind one clock port.
+proc mean_clock_latency {port scene} {
+    lassign [clock_network [list $port]] pins sinks
+    set times {}
+    foreach iterm $sinks {
+        if {[[$iterm getInst] findITerm GCLK] ne "NULL"} continue
+        foreach {clock time} [clock_arrival [timing_pin $iterm] $scene] {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} { error "no clock arrival behind port $port in scene $scene" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Insertion, skew and the worst slew in the clock network at each corner, macros included.
