@@ -80,3 +80,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 0
      - 121 (sampled)
      - 8,596
+   * - r06
+     - 1617489
+     - sign-off, timing and drc only (drc FAIL: M4.S.2)
+     - +48.4
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 18 (sampled)
+     - 8,636
