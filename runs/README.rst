@@ -86,6 +86,6 @@ cell area without macros, in um2. Each run has a record beside this file.
      - +48.4
      - 0
      - +4.6 (FF)
-     - 0
+     - 7 tracks
      - 18 (sampled)
      - 8,636
