@@ -2,49 +2,348 @@ Integration notes
 =================
 
 The mapper is one flat hard block, ``ogm_mapper``, placed four times in the accelerator, once for each sector. These
-notes cover what the chip needs to know to place, clock, reset and connect it. The ports and registers are in
-:doc:`interface`.
+notes cover what the chip needs to know to place, clock, reset, power and time it. The ports and registers are in
+:doc:`interface`. Figures name the run of the layout they were measured on and the make target that measured them.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into one folder (``build/views``). Every view is
+written from the same routed database and the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``ogm_mapper.gds``
+     - the layout. The macros stay as black boxes, because the kit ships their LEF views only.
+   * - ``ogm_mapper.lef``
+     - abstract: outline, signal pins, power straps and obstructions, with ``SYMMETRY X Y``
+   * - ``ogm_mapper_SS.lib``, ``ogm_mapper_FF.lib``
+     - timing model of the block as one cell, at the aged slow corner and the fast corner
+   * - ``ogm_mapper.v``
+     - the routed netlist with the scan flops and chains, without filler cells
+   * - ``ogm_mapper.spef``
+     - parasitics of the routed layout. The kit has one set of extraction rules, so the file serves every corner.
+   * - ``ogm_mapper_func_SS.sdc``, ``ogm_mapper_func_FF.sdc``, ``ogm_mapper_shift_SS.sdc``,
+       ``ogm_mapper_shift_FF.sdc``
+     - the block's constraints for each mode and corner, written out as plain SDC
+   * - ``ogm_mapper_scan.stil``
+     - the scan chains for test generation (STIL ``ScanStructures``)
+   * - ``ogm_mapper_clock_report.txt``
+     - the clock report of the final layout, as ``make clock-report`` writes it
+
+The folder ``work/`` beside them holds the logs and the timing reports of the sessions that wrote the views. It is
+not part of the hand-off.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty file holds one cell, ``ogm_mapper``, in ps and fF. Inputs carry setup and hold arcs against their clock
+pin, outputs carry clock-to-output arcs, and each clock pin carries its tree's insertion as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs. The model is written from the flow's constraints, which are those of ``func`` with
+``scan_en`` left free, so the scan ports and ``scan_en`` have arcs as well. The input drivers are left out of it.
+
+The setup and hold arcs already contain the block's clock tree and the grade's derates at that corner (late 1.113 on
+cells at SS with aging, early 0.95, 1.03 more on the late capture clock). A timer does not derate timing checks, so
+the chip reads them as written. The clock-to-output arcs are nominal delays. The chip must apply the grade's derates
+to the block's instance as to any other cell, as the derate lines in the SDC views do. Its clock-to-output times then
+agree with the layout's within the margin of the model check below.
+
+The model leaves out every exception that ends at a clock or passes a pin. These are the one-period bounds on the
+crossings between ``core_clk`` and ``ring_clk``, the hold exclusions between the two clocks, and the bound on the
+reset inputs. The crossings lie inside the block and are signed off there. At the chip, the reset pins must be held
+to their bound by the chip's own constraints (see `Resets`_).
+
+Model check
+~~~~~~~~~~~
+
+``make model-check`` compares the written model with the routed layout at SS and FF. For six inputs and six outputs
+on three edges, the layout is timed with its parasitics and the flow's constraints, and the model is timed from the
+written Liberty and LEF by a separate timer, with the same clocks, 20 ps input transition, 5 fF output load and zero
+port delays. Clock uncertainty is set to zero on both sides, since the model leaves it to the chip. The check compares
+the setup and hold requirement of each input and the late and early clock-to-output time of each output.
+
+The margin is 10 ps, and every figure must lie within it. We derive it as follows.
+
+- The setup and hold figures of the inputs agreed within 0.3 ps and the early output figures within 0.2 ps in run r05.
+  That is the interpolation between table points.
+- The late output figures of the model read 4.7 to 5.5 ps short of the layout's on the ``core_clk`` outputs (0.8 to
+  1.1 ps on the ring outputs). The block's late clock path is derated by 1.03 more than its data path, and the chip
+  derates the whole clock-to-output arc as data. The model is therefore up to 6 ps optimistic on the late
+  clock-to-output time of a ``core_clk`` output. The outputs have more than 200 ps of setup slack at SS (run r05), so
+  we leave this as it is rather than derate the model's outputs by hand.
+- 10 ps passes that residual with some room, and is about 1% of the core period and the same as the hold uncertainty.
+  The faults the check is meant to catch are larger. A model of the other corner is 20 to 225 ps off on all but two
+  of the figures and 66 ps or more on every output, a model timed without the derates is 8 to 57 ps off on the
+  outputs, and a model of another layout is off by whatever that layout's port paths moved.
+
+``make model-check-fails`` adds 25 ps to the setup arc of ``tri_tvalid`` in a copy of the SS model, and requires the
+check to fail on that arc and no other. Both targets run in under half a minute.
 
 Outline and pins
 ----------------
 
 - The outline is a rectangle of 238.14 x 158.76 um, wider east to west (run r02). It is fixed at RTL freeze and given
   in the README with the run that measured it.
-- Triangle pins (``tri_*``, ``frame_sync``) are on the west edge on M4 and M6. Grid pins (``grid_*``) are on the
-  north edge on M5 and M7, with ``grid_tdata[32p+31:32p]`` and ``grid_tdata[32p+159:32p+128]`` above channel p. The
-  ring, scan and reset pins are on the south edge on M5 and M7. ``core_clk`` is at the south-east corner, where the
-  chip's clock spine must reach it.
-- Signals use M1 to M7. Power arrives on M8 and M9 straps, which the chip's grid must join from above.
+- Signals use M1 to M7. Every signal pin lies on the die edge. The pins below are read from the abstract of run r05.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - position (um from the south-west corner)
+   * - west
+     - ``tri_tvalid``, ``tri_tready``, ``tri_tdata[127:0]``, ``frame_sync``
+     - M4 and M6
+     - y 46.6 to 63.5
+   * - north
+     - ``grid_tdata[255:0]``, ``grid_tvalid``, ``grid_tready``
+     - M5
+     - x 27.7 to 210.7, ``grid_tdata[32p+31:32p]`` and ``grid_tdata[32p+159:32p+128]`` above channel p
+   * - north
+     - ``grid_tlast``
+     - M7
+     - x 124.1
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
+       ``ring_out_data[7:0]``
+     - M5 and M7
+     - x 47.3 to 50.2
+   * - south
+     - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
+     - M5 (``scan_in[8]`` and ``scan_out[8]`` on M7)
+     - x 19.1 to 211.4, each core chain's ends near its strip
+   * - south
+     - ``core_rst_n``
+     - M5
+     - x 214.4
+   * - south
+     - ``core_clk``
+     - M7
+     - x 236.1, 2 um from the south-east corner
+
+Orientations
+------------
+
+The abstract allows R0 and the flips about either axis. Each edge keeps its pins on layers of that edge's routing
+direction (M4 and M6 run east to west, M5 and M7 north to south), and the rows and the M9 straps keep their
+direction. A quarter turn would put the west pins on layers that run along the edge, so the block is never rotated
+by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - triangle pins
+     - grid pins
+     - ring, scan and reset pins
+     - ``core_clk``
+   * - R0
+     - west
+     - north
+     - south
+     - south-east corner
+   * - MX (flipped north to south)
+     - west
+     - south
+     - north
+     - north-east corner
+   * - MY (flipped east to west)
+     - east
+     - north
+     - south
+     - south-west corner
+   * - R180
+     - east
+     - south
+     - north
+     - north-west corner
+
+The outline is a whole number of row pairs high (588 rows of 0.27 um), so a flipped block keeps the rails' order on the
+chip's row grid. With MX and R180 side by side and R0 and MY above them, for example, the four ``core_clk`` pins meet
+at the centre of the group, and the grid and triangle pins face outwards.
+
+Clocks
+------
 
 - ``core_clk`` is 938 ps and ``ring_clk`` 10 ns. They are asynchronous, and the block carries its own synchronizers.
-- Both resets are synchronized inside the block on assertion and release, so they may be driven from any domain.
-  Each must be held low for at least four cycles of its own clock with that clock running.
 - The crossings assume that ``ring_clk`` is much slower than ``core_clk``. After a core reset the core waits 64 core
   cycles before its first status copy, so that the ring side has dropped any request that was open, which holds for a
   ``ring_clk`` period of up to 20 ns.
-- The block's clock tree starts at ``core_clk`` with its root buffer at the pin. The insertion delay and skew that
-  the chip must balance against are in the clock report of the last sign-off run.
+- The block's clock tree starts at ``core_clk`` with its root buffer at the pin, in the south-east corner. A trunk on M7
+  and M6 runs to an H-tree that feeds the four channels and the south band. ``ring_clk`` has a small tree of its own
+  near the south pins.
+
+The tree as built, from the clock report of run r05 (``make clock-report``, every register and macro clock pin, with
+the grade's derates and a ``BUFx4`` driving the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` insertion, early to late
+     - ``core_clk`` skew
+     - ``ring_clk`` insertion
+     - worst clock transition
+   * - SS (aged)
+     - 207.3 to 298.1 ps
+     - 39.0 ps
+     - 45.4 to 59.8 ps
+     - 41.8 ps
+   * - TT
+     - 164.0 to 219.9 ps
+     - 25.8 ps
+     - 33.8 to 42.2 ps
+     - 29.9 ps
+   * - FF
+     - 141.2 to 187.2 ps
+     - 20.4 ps
+     - 27.9 to 34.7 ps
+     - 28.2 ps
+
+The mean insertion of ``core_clk`` over the registers is 246.8 ps at SS and 167.7 ps at FF, with the pin driven by
+an ideal edge (``make views``, run r05). The clock report drives the pin with a ``BUFx4``, which gives about 20 ps of
+transition there, and the model's clock-tree arcs give the insertion for any other transition. The transition at the
+pin must stay within 60 ps, the grade's limit on clock nets.
+
+The port budgets count from the mean arrival at the block's registers. The spine must therefore deliver ``core_clk``
+to each instance such that the pin's arrival plus the block's mean insertion matches the clock of the chip's registers
+that talk to that instance, and any difference counts against the port budgets below. The four instances need no
+balancing against each other unless the chip passes data between them on ``core_clk``.
+
+Shift mode
+~~~~~~~~~~
+
+In scan shift one test clock, ``scan_clk`` at 10 ns, drives both the ``core_clk`` and the ``ring_clk`` pin, and every
+port, ``scan_en`` included, is timed against it. The chip must drive both pins of an instance from the same test
+clock source with matched arrival at the two pins, since the block's shift constraints take them as one clock with no
+skew between the pins. A mismatch between the pins adds to the block's own skew on the paths between the two trees
+(for example the synchronizers of the configuration handshake) and on the ring ports.
+
+Inside the block the ``ring_clk`` tree is delayed at its root by a chain of buffers so that its mean insertion at SS
+matches that of the ``core_clk`` tree. Both pins therefore see the same insertion within the skew given in the clock
+report, and the layout's hold repair covers the paths between the trees in shift. In ``func`` the two clocks stay
+asynchronous and the delay has no effect beyond the ring ports' insertion.
+
+Resets
+------
+
+- Both resets are synchronized inside the block on assertion and release, so they may be driven from any domain.
+  Each must be held low for at least four cycles of its own clock with that clock running.
+- When both resets are asserted together, as at power-up, ``core_rst_n`` must stay low until ``ring_rst_n`` has been
+  low for four ``ring_clk`` cycles (:doc:`interface`, Resets).
+- Each reset pin is sampled only by the first flop of its synchronizer, within one core period (938 ps) of the pin.
+  The chip must hold its own path to the pin to that bound with the same ``set_max_delay -ignore_clock_latency``, and
+  needs no hold check on it.
 
 Port timing
 -----------
 
 Inputs are budgeted to arrive 420 ps after the clock at the block's registers and outputs to be needed 375 ps before
 the next edge, both counted from the mean arrival of the block's clock tree. Ring ports have 5 ns each way. Every
-output comes from a flip-flop. In scan shift mode both clocks run at 10 ns and every port has 5 ns.
+output comes from a flip-flop, with only buffers and inverters after it (one inverter restores the scan flop's inverted
+output). Inputs pass a buffer at the pin and a few gates before their first register, 13 cells with repair and hold
+buffers on the worst ``tri_tvalid`` path. In scan shift every port has 5 ns against ``scan_clk``.
+
+Worst slack of each port group in ``func``, from the timing reports of run r05 (``make timing-reports``, setup at SS
+with aging, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - setup slack (SS)
+     - hold slack (FF)
+   * - ``tri_tvalid``
+     - ``core_clk``
+     - 420 ps in
+     - 64.7 ps
+     - 22.1 ps
+   * - ``tri_tdata``
+     - ``core_clk``
+     - 420 ps in
+     - 241.0 ps
+     - 5.9 ps
+   * - ``frame_sync``, ``grid_tready``
+     - ``core_clk``
+     - 420 ps in
+     - 97.3 ps
+     - 8.1 ps
+   * - ``scan_in``
+     - both
+     - 420 ps in (``func``)
+     - 253.6 ps
+     - 1.8 ps (``scan_in[8]``)
+   * - ``tri_tready``, ``grid_tvalid``, ``grid_tlast``, ``grid_tdata``
+     - ``core_clk``
+     - 375 ps out
+     - 204.7 ps
+     - 34.9 ps
+   * - ``scan_out``
+     - both
+     - 375 ps out (``func``)
+     - 316.4 ps
+     - 31.4 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 5 ns in
+     - 4,442.7 ps
+     - 12.1 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 5 ns out
+     - 4,811.5 ps
+     - 47.4 ps
+
+``scan_en`` is held low by case analysis in ``func`` and has no path there.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+``make timing-reports`` times the routed layout with its parasitics in both modes, exactly as the mode constraints and
+the grade set them at each corner: setup and hold at SS with the aged derates, and hold at FF with the capture-clock
+derate. Each report holds the summary by clock group, the worst paths of each group in full with their clock paths,
+the worst slack of every port and the worst port paths in full. All four take under half a minute together. In run r05
+``func`` had 38.9 ps of setup slack at SS and 14.9 ps and 1.8 ps of hold slack at SS and FF. Our reports use the
+router's extraction. Sign-off extracts afresh and read +50.1 ps of setup slack in the same run.
 
 Scan
 ----
 
 There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` in the ``core_clk`` domain and ``scan_in[8]`` to
 ``scan_out[8]`` in the ``ring_clk`` domain, with ``scan_en`` shared. The scan flip-flop has only an inverted output, so
-each chain inverts once per flip-flop. The chain lengths and order are written by the placement stage
-(``build/pnr/3_place.chains``).
+each chain inverts once per flip-flop. In run r05 the core chains hold 1,414 or 1,415 flip-flops and the ring chain
+98, so chains 1 to 7 invert from input to output and chains 0 and 8 do not.
+
+``ogm_mapper_scan.stil`` gives each chain's ports, length, clock pin, inversion and cells from scan input to scan
+output. It is read from the routed netlist, and ``make views`` fails where that order differs from the one that the
+placement stage stitched. A cell marked ``!`` holds the complement of the cell before it.
 
 Power
 -----
 
-The sign-off budget counts 3 mW for each grid bank and 1 mW for each FIFO macro on top of the cells' power. Static IR
-drop is held within 2% on each rail inside the block, and the chip's own drop adds to it.
+- VDD and VSS are pins on M9 only: straps 1.6 um wide running north to south from y 1.07 to 157.7 um, 45 for VDD
+  with their left edges at x = 1.63 + 5.4k um and 44 for VSS at x = 4.33 + 5.4k um. Inside, M8 lines and via stacks
+  join them to the cell rails and to the macros' supply pins. The chip's grid joins the straps on M9 at the north and
+  south edges or from the pad layer above.
+- The sign-off budget counts 3 mW for each grid bank and 1 mW for each FIFO macro on top of the cells' power. Sign-off
+  put the block at 84.4 mW on the bench's workload, 56.1 mW of it in the macros (run r05).
+- Static IR drop is held within 2% on each rail. Sign-off measured 0.77% (5.4 mV) on the worse rail in run r05, with
+  ideal supplies on every M9 strap, so 1.23% (8.6 mV at 0.70 V) is left for the chip's grid from its supply up to
+  the block's straps.
+
+Estimates
+---------
+
+The two macros, ``fakeram_256x128`` and ``fakeram7_128x64``, have typical views only. Their timing carries a derate of
+1.10 late (1.166 with aging at SS) and 0.90 early in place of a slow and a fast view, and their power is what their
+Liberty and the sign-off budget give. Every figure that involves a macro path is therefore an estimate: the setup
+slack to and from the macros (505.8 ps at SS), their hold slack (75.6 ps at SS, 9.5 ps at FF, run r05), the power and
+the IR drop. The macro paths are registered at the macro edge on both sides inside the block, and no port path passes
+a macro, so the model's port arcs do not rest on the macro views.

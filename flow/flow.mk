@@ -126,31 +126,54 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
 		> $(PNR_DIR)/gds.log 2>&1 || { cat $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session of their own.
-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/$(PNR_TOP)_$(corner).lib) \
-	$(PNR_VIEWS)/$(PNR_TOP).lef $(PNR_VIEWS)/$(PNR_TOP).gds $(PNR_VIEWS)/$(PNR_TOP).v \
-	$(PNR_VIEWS)/$(PNR_TOP).sdc $(PNR_VIEWS)/$(PNR_TOP).spef
+# Each corner's timing model, and each mode's constraints at each corner, come from a session of
+# their own.
+PNR_VIEW_MODES ?= func shift
+views_work = $(PNR_VIEWS)/work
+views_inputs = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(pnr_common) flow/timing.tcl flow/scan.tcl \
+	flow/views.tcl $(wildcard $(PNR_HOOKS)/views.tcl) $(wildcard constraints/*)
 
-$(PNR_VIEWS):
+views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/$(PNR_TOP)_$(corner).lib \
+		$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_$(mode)_$(corner).sdc)) \
+	$(PNR_VIEWS)/$(PNR_TOP).lef $(PNR_VIEWS)/$(PNR_TOP).gds $(PNR_VIEWS)/$(PNR_TOP).v \
+	$(PNR_VIEWS)/$(PNR_TOP).spef $(PNR_VIEWS)/$(PNR_TOP)_scan.stil \
+	$(PNR_VIEWS)/$(PNR_TOP)_clock_report.txt
+
+$(PNR_VIEWS) $(views_work):
 	mkdir -p $@
 
-$(PNR_VIEWS)/$(PNR_TOP)_%.lib: $(PNR_DIR)/6_final.odb $(pnr_common) flow/timing.tcl flow/views.tcl \
-		$(wildcard $(PNR_HOOKS)/views.tcl) | $(PNR_VIEWS)
-	$(pnr_env) PNR_VIEW_CORNER=$* PNR_VIEWS=$(PNR_VIEWS) $(PNR) $(PNR_STRICT) -exit -no_init \
-		-threads $(PNR_THREADS) -log $(PNR_VIEWS)/views_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+# $(call view_session,CORNER,MODE,CONSTRAINTS,TARGET)
+view_session = $(pnr_env) PNR_VIEW_CORNER=$(1) PNR_VIEW_MODE=$(2) PNR_VIEW_SDC=$(3) PNR_VIEWS=$(PNR_VIEWS) \
+	$(PNR) $(PNR_STRICT) -exit -no_init -threads $(PNR_THREADS) -log $(views_work)/$(2)_$(1).log \
+	flow/views.tcl > /dev/null || { tail -20 $(views_work)/$(2)_$(1).log; rm -f $(4); exit 1; }
 
-$(PNR_VIEWS)/$(PNR_TOP).lef $(PNR_VIEWS)/$(PNR_TOP).v: \
+# The model is timed with the flow's constraints, which are the func mode's with scan_en left
+# free, so that it carries the scan arcs as well.
+$(PNR_VIEWS)/$(PNR_TOP)_%.lib: $(views_inputs) | $(views_work)
+	$(call view_session,$*,model,$(PNR_SDC),$@)
+
+$(PNR_VIEWS)/$(PNR_TOP).lef $(PNR_VIEWS)/$(PNR_TOP).v $(PNR_VIEWS)/$(PNR_TOP)_scan.stil: \
 	$(PNR_VIEWS)/$(PNR_TOP)_$(firstword $(PNR_VIEW_CORNERS)).lib
 
-$(PNR_VIEWS)/$(PNR_TOP).gds: $(PNR_DIR)/6_final.gds | $(PNR_VIEWS)
-	cp $< $@
+# A mode's file is named MODE_CORNER.
+view_mode = $(firstword $(subst _, ,$*))
+view_corner = $(lastword $(subst _, ,$*))
 
-$(PNR_VIEWS)/$(PNR_TOP).sdc: $(PNR_DIR)/6_final.sdc | $(PNR_VIEWS)
+$(PNR_VIEWS)/$(PNR_TOP)_%.sdc: $(views_inputs) | $(views_work)
+	$(call view_session,$(view_corner),$(view_mode),constraints/$(PNR_TOP)_$(view_mode).sdc,$@)
+
+$(PNR_VIEWS)/$(PNR_TOP).gds: $(PNR_DIR)/6_final.gds | $(PNR_VIEWS)
 	cp $< $@
 
 # The kit has one set of extraction rules, so one parasitics file serves every corner.
 $(PNR_VIEWS)/$(PNR_TOP).spef: $(PNR_DIR)/6_final.spef | $(PNR_VIEWS)
 	cp $< $@
+
+# The clock report of the final layout. The view keeps it whatever its verdict, which
+# make clock-report judges, and fails only where no report could be written.
+$(PNR_VIEWS)/$(PNR_TOP)_clock_report.txt: clock-figures | $(PNR_VIEWS)
+	rm -f $@
+	tclsh scripts/clock_summary.tcl $@ $(CHECK_DEF) $(CLOCK_SCENES) > /dev/null || test -s $@
 
 $(PNR_DIR)/routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 	$(pnr_env) PNR_DEF=$< PNR_IMAGE=$@ QT_QPA_PLATFORM=offscreen \

@@ -168,3 +168,89 @@ reset-sim-fails: tb/ogm_reset_tb.sv
 		$(RESET_DIR)/fails/ogm_input.sv $(RESET_ICG_MODEL) tb/ogm_reset_tb.sv,ogm_reset_tb,,$(RESET_DIR)/fails/rtl.log); then \
 		echo "reset run passed an unknown tri_tready"; exit 1; fi
 	grep -m3 "tri_tready is x" $(RESET_DIR)/fails/rtl.log
+
+# TIMING REPORTS
+# The routed layout with its parasitics in each mode: setup and hold at SS with the aged derates,
+# hold at FF with the capture-clock derate, as the mode constraints set them at each corner.
+TIMING_DIR = $(CHECKS_DIR)/timing
+TIMING_LAYOUT ?= $(PNR_DIR)/6_final.odb
+TIMING_SPEF ?= $(PNR_DIR)/6_final.spef
+TIMING_MODES = func shift
+TIMING_PATHS ?= 5
+TIMING_SCENES = $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_SS.rpt $(TIMING_DIR)/$(mode)_FF.rpt)
+
+.PHONY: clock-figures timing-reports model-check model-check-fails
+
+# The clock report's figures alone, for the hand-off views.
+clock-figures: $(CLOCK_SCENES)
+
+timing-reports: $(TIMING_SCENES)
+	@for report in $^; do sed -n '/^mode /,/^$$/p' $$report; done | awk 'NR == 1 || !/^mode /'
+
+define timing_scene
+$(TIMING_DIR)/$(1)_$(2).rpt: $(TIMING_LAYOUT) $(TIMING_SPEF) scripts/timing_reports.tcl $(wildcard constraints/*)
+	@mkdir -p $$(@D)
+	CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$(2) CHECK_MODE=$(1) \
+		CHECK_SDC=constraints/ogm_mapper_$(1).sdc CHECK_CHECKS="$(3)" CHECK_PATHS=$(TIMING_PATHS) \
+		CHECK_REPORT=$$@ CHECK_EXCERPT=$(TIMING_DIR)/$(1)_$(2).excerpt.txt \
+		CHECK_TITLE='Excerpt of "make timing-reports PNR_DIR=$(PNR_DIR)" (scripts/timing_reports.tcl)' \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/timing_reports.tcl > $(TIMING_DIR)/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(TIMING_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(TIMING_MODES),$(eval $(call timing_scene,$(mode),SS,setup hold)))
+$(foreach mode,$(TIMING_MODES),$(eval $(call timing_scene,$(mode),FF,hold)))
+
+# MODEL CHECK
+# The written timing model against the routed layout at each view corner, for ports on each edge.
+# The router times the layout with its parasitics, and OpenROAD times the model from the written
+# Liberty and LEF. The margin is derived in the integration notes.
+MODEL_DIR = $(CHECKS_DIR)/model
+MODEL_CORNERS = $(PNR_VIEW_CORNERS)
+MODEL_INPUTS ?= tri_tvalid tri_tdata[64] frame_sync grid_tready ring_in_data[3] scan_in[0]
+MODEL_OUTPUTS ?= tri_tready grid_tvalid grid_tdata[0] grid_tdata[255] ring_out_valid scan_out[8]
+MODEL_SLEW ?= 20
+MODEL_LOAD ?= 5
+MODEL_MARGIN ?= 10
+
+$(MODEL_DIR)/%/layout.txt: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef scripts/model_check.tcl \
+		$(wildcard constraints/*)
+	@mkdir -p $(@D)
+	CHECK_SIDE=layout CHECK_CORNER=$* CHECK_WORK=$(@D) CHECK_LAYOUT=$(PNR_DIR)/6_final.odb \
+		CHECK_SPEF=$(PNR_DIR)/6_final.spef CHECK_SDC=$(PNR_SDC) CHECK_INPUTS='$(MODEL_INPUTS)' \
+		CHECK_OUTPUTS='$(MODEL_OUTPUTS)' CHECK_SLEW=$(MODEL_SLEW) CHECK_LOAD=$(MODEL_LOAD) \
+		$(PNR) -exit -no_init -threads 1 scripts/model_check.tcl > $(@D)/layout.log 2>&1 \
+		|| { tail -20 $(@D)/layout.log; rm -f $@; exit 1; }
+
+# $(call model_run,CORNER,LIBERTY,TABLE): times the model and compares; fails on a figure outside
+# the margin.
+model_run = CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_WORK=$(MODEL_DIR)/$(1) CHECK_LIBERTY=$(2) \
+	CHECK_LEF=$(PNR_VIEWS)/$(PNR_TOP).lef CHECK_MARGIN=$(MODEL_MARGIN) CHECK_TABLE=$(3) \
+	$(OPENROAD) -exit -no_init scripts/model_check.tcl > $(basename $(3)).log 2>&1
+
+model-check: $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(corner)/layout.txt \
+		$(PNR_VIEWS)/$(PNR_TOP)_$(corner).lib) $(PNR_VIEWS)/$(PNR_TOP).lef
+	status=0; \
+	for corner in $(MODEL_CORNERS); do \
+		rm -f $(MODEL_DIR)/$$corner/table.txt; \
+		$(call model_run,$$corner,$(PNR_VIEWS)/$(PNR_TOP)_$$corner.lib,$(MODEL_DIR)/$$corner/table.txt) || status=1; \
+		cat $(MODEL_DIR)/$$corner/table.txt 2> /dev/null || { tail -10 $(MODEL_DIR)/$$corner/table.log; status=1; }; \
+		grep -q " PASS: " $(MODEL_DIR)/$$corner/table.txt 2> /dev/null || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "MODEL CHECK PASS"; else echo "MODEL CHECK FAIL"; fi; exit $$status
+
+# The SS model with 25 ps added to the setup arc of tri_tvalid must fail on that arc.
+model-check-fails: $(MODEL_DIR)/SS/layout.txt $(PNR_VIEWS)/$(PNR_TOP)_SS.lib $(PNR_VIEWS)/$(PNR_TOP).lef
+	@mkdir -p $(MODEL_DIR)/fails
+	awk '/pin\("tri_tvalid"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+		arc && /^ *(values\(|")/ { line = $$0; out = ""; \
+			while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+				out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) + 25); \
+				line = substr(line, RSTART + RLENGTH) } \
+			$$0 = out line } \
+		arc && /^      }$$/ { arc = 0; pin = 0 } { print }' \
+		$(PNR_VIEWS)/$(PNR_TOP)_SS.lib > $(MODEL_DIR)/fails/$(PNR_TOP)_SS.lib
+	! cmp -s $(PNR_VIEWS)/$(PNR_TOP)_SS.lib $(MODEL_DIR)/fails/$(PNR_TOP)_SS.lib
+	if $(call model_run,SS,$(MODEL_DIR)/fails/$(PNR_TOP)_SS.lib,$(MODEL_DIR)/fails/table.txt); then \
+		echo "model check passed a setup arc 25 ps late"; exit 1; fi
+	cat $(MODEL_DIR)/fails/table.txt
+	grep -q "^SS  *tri_tvalid .* setup .*FAIL$$" $(MODEL_DIR)/fails/table.txt
