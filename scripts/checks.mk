@@ -19,8 +19,8 @@ CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 .PHONY: own-checks own-checks-fails clock-report clock-report-fails cell-report cell-report-fails \
 	scan-sim scan-sim-fails reset-sim reset-sim-fails reset-sim-random reset-sim-random-fails
 
-own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random
-own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails
+own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random model-check
+own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails model-check-fails
 
 # CELL MODELS
 # The kit models the R flavor only. The L and SL copies differ from it in the cell names alone.
