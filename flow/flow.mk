@@ -114,7 +114,7 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.hash | $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
 
 # GDS
-# Cells take the kit's layouts. The kit ships none for the macros, which stay as their LEF views.
+# Cells take the kit's layouts. The kit ships none for the macros, which are streamed empty.
 gds_lefs = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef

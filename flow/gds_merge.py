@@ -12,7 +12,7 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="GDS files with the cell layouts")
-    parser.add_argument("--black-box", default="", help="regular expression for cells that keep their LEF view")
+    parser.add_argument("--black-box", default="", help="regular expression for cells streamed empty")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -27,7 +27,7 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = arguments.lef
     options.lefdef_config.read_lef_with_def = True
-    # Every macro gets its LEF view first, so that one without a layout keeps its pins.
+    # Every macro gets its LEF view first, so that each cell exists before its layout replaces it.
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.paths_relative_to_cwd = True
 
@@ -59,6 +59,10 @@ def main():
         source = cell_layouts.cell(cell.name)
         if source is None:
             if black_box and black_box.fullmatch(cell.name):
+                # A macro without a layout is streamed empty, as the kit's own flow does. Its LEF
+                # pins are no mask data, and the FakeRAM abstracts draw each signal pin 24 nm from
+                # the macro's own M4 supply straps, which M4.S.2 would count.
+                cell.clear()
                 kept.append(cell.name)
             else:
                 missing.append(cell.name)
@@ -77,7 +81,7 @@ def main():
     save.select_cell(top.cell_index())
     save.gds2_write_timestamps = False
     layout.write(arguments.out, save)
-    print(f"gds_merge: {replaced} cells from GDS, {len(kept)} kept as LEF views ({' '.join(sorted(kept))}), "
+    print(f"gds_merge: {replaced} cells from GDS, {len(kept)} streamed empty ({' '.join(sorted(kept))}), "
           f"top cell {top.name}, written to {arguments.out}")
     return 0
 
