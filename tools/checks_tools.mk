@@ -12,3 +12,21 @@ checks_sim = $(POPPY) sim --timescale 1ns/1ps $(1) --top $(2) --seed $(CHECKS_SI
 # $(call checks_random_start,SEED,MODULE): starts MODULE and everything below it from random two-state
 # values, in place of unknown ones.
 checks_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# TOOL NAMES
+# Only this folder may name the synthesis, layout, simulation and equivalence tools.
+TOOL_NAMES = gatesyn|laypnr|poppy|eqcheck
+tool_names_grep = grep -r -n -i -I -E '$(TOOL_NAMES)' --exclude-dir=.git --exclude-dir=build --exclude-dir=tools
+
+.PHONY: tool-names tool-names-fails
+
+tool-names:
+	@if $(tool_names_grep) .; then echo "tool names outside tools/"; exit 1; fi
+	@echo "TOOL NAMES PASS"
+
+# A scratch tree with one file that names the router must fail.
+tool-names-fails:
+	rm -rf build/tool-names && mkdir -p build/tool-names/doc
+	echo "placed with laypnr" > build/tool-names/doc/note.rst
+	if cd build/tool-names && $(tool_names_grep) . > /dev/null; then echo "TOOL NAMES found the planted name"; \
+		else echo "tool name check missed a planted name"; exit 1; fi
