@@ -49,7 +49,7 @@ sim-lanes8:
 	$(call sim_top,ogm_tb_lanes8)
 
 # CONTINUOUS INTEGRATION
-ci: function-checks place equivalence early check-floorplan-fails sim-lanes8
+ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 tool-names tool-names-fails
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the project's own checks, then the whole sign-off run. The run ends
