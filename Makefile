@@ -11,7 +11,7 @@ include murphi/model.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 
-.PHONY: all ci synth equivalence place early function-checks sim-lanes8 signoff clean
+.PHONY: all ci synth equivalence place early function-checks sim-lanes8 sim-macros signoff clean
 
 all: pnr
 
@@ -48,8 +48,14 @@ function-checks:
 sim-lanes8:
 	$(call sim_top,ogm_tb_lanes8)
 
+# MACRO ACCESSES
+# The bench top with a monitor on each FIFO macro, which counts one write and one read for each accepted
+# triangle. Sign-off's bench must not reach inside the design, so this top runs on its own.
+sim-macros:
+	$(call sim_top,ogm_tb_macros)
+
 # CONTINUOUS INTEGRATION
-ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 tool-names tool-names-fails
+ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 sim-macros tool-names tool-names-fails
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the project's own checks, then the whole sign-off run. The run ends

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work for faults in normal operation, at limits, on errors and at mode changes, and
-against its budgets. A second set of cases came later from a reading of the plan and the requirements. Each row gives
+against its budgets. A second set of cases came later from a reading of the plan and the requirements, and a third
+(R3) from a review of sign-off run r05. Each row gives
 the failing case, its severity, what we changed (or why nothing), and the test or run that covers it.
 
 .. list-table::
@@ -134,3 +135,35 @@ the failing case, its severity, what we changed (or why nothing), and the test o
      - At power-up, or whenever both are asserted, ``core_rst_n`` stays low until ``ring_rst_n`` has been low for four
        ``ring_clk`` cycles (interface, Resets). A core reset alone, with the ring running, needs no such wait.
      - ``make reset-sim`` on the RTL and on the netlist, from an unknown start.
+   * - R3-1
+     - Two sign-off mutants survived the bench. One holds the FIFO macros' enable at 1, so both halves are read in
+       every idle cycle. The other drops the last-row term from the walker's step, so the walker's registers move once
+       more as it goes idle. Neither changes a port, and the second reaches no macro pin either.
+     - low
+     - No RTL change. The ``workload`` run now holds the peak rate of two cycles a stamp on one-stamp, four-stamp and
+       mixed 1 x 1 to 3 x 3 stamp boxes. A bench top of our own, ``ogm_tb_macros``, binds a monitor to each FIFO macro
+       and requires one write and one read for each accepted triangle, as the FIFO's power budget assumes
+       (specification, Power). Sign-off's bench must not reach inside the design, so both remain sign-off survivors
+       (28 of 30 caught). By reasoning, the walker mutant is equivalent at the ports: its step differs only in the
+       cycle where ``finish`` is high, in which the next triangle's load overwrites every register the step touches,
+       or the walker goes idle and the next load overwrites them.
+     - ``make sim-macros`` (in CI) passes and fails in all six runs on a copy with the enable tied to 1. Bench run
+       ``workload`` fails on a walker that issues an empty stamp after each triangle. A lockstep run of the walker
+       mutant beside the RTL (six runs, three seeds, about 1.67 million core cycles) showed no difference at the ports
+       or at any macro pin; this run is not part of the repository.
+   * - R3-2
+     - From a random start state, assertions in the hazard, sweep and FIFO units fired at the first edges of a run,
+       before the synchronized reset had taken effect, so random-start runs could not use them.
+     - low
+     - Each unit's assertions wait, in simulation-only code, until ``rst`` has been high at three edges in a row (the
+       reset synchronizer's depth) and then hold from the first cycle after reset. The design is unchanged.
+     - ``make reset-sim-random`` (reset bench on the RTL from three random starts, in own checks) passes;
+       ``make reset-sim-random-fails`` shows a hazard queue with a wrong reset value tripping its assertion.
+   * - R3-3
+     - The top Makefile named the equivalence tool in its variables, and the port strip for the equivalence reference
+       was a dense one-line program.
+     - low
+     - The variables are named by their step, every tool name stays in ``tools/``, and the port strip is a short script
+       there that stops on a port the netlist lacks.
+     - ``make equivalence`` in CI with the new script; ``make tool-names`` in CI fails on any tool name outside
+       ``tools/``, and ``make tool-names-fails`` shows it failing on a planted name.

@@ -223,7 +223,8 @@ Power
 -----
 
 The sign-off power budget counts 3 mW for each grid bank and 1 mW for each FIFO macro on top of the cells' own
-power, and static IR drop must stay within 2% on each rail.
+power, and static IR drop must stay within 2% on each rail. The FIFO figure assumes that each FIFO macro is enabled
+only to write an accepted triangle and to read it back, once each, and in no idle cycle.
 
 The grid has M1 and M2 rails on every row boundary (0.27 um apart, alternating VDD and VSS), M9 straps 1.6 um wide
 every 5.4 um for each net, and M8 lines midway between the rails. Each rail meets each strap of its net through a

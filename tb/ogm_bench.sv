@@ -1,5 +1,6 @@
 module ogm_bench #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int FIFO_MACROS = 0               // FIFO macros that a top watches, 0 for none
 ) (
   output logic core_clk,
   output logic core_rst_n,
@@ -51,7 +52,8 @@ module ogm_bench #(
   longint core_cycle;
   realtime core_edge_time;
   event core_tick;
-  logic [2:0] core_sync;
+  // The synchronizer models start clear, so that the random start of a netlist run cannot show a reset that ends.
+  logic [2:0] core_sync = 3'b000;
   bit core_in_reset;
   bit core_started;
   longint core_release_cycle;
@@ -100,7 +102,7 @@ module ogm_bench #(
   longint ring_cycle;
   realtime ring_edge_time;
   event ring_tick;
-  logic [2:0] ring_sync;
+  logic [2:0] ring_sync = 3'b000;
   bit ring_in_reset;
   bit ring_started;
   ring_packet_t ring_queue[$];
@@ -124,6 +126,14 @@ module ogm_bench #(
   int edge_errors[3];
   bit edge_enable;
 
+  // FIFO MACRO CHECK
+  longint fifo_writes_base;
+  longint fifo_reads_base;
+  longint fifo_unknown_base;
+  int fifo_accepted_base;
+  int fifo_resets_base;
+  int fifo_checks;
+
   // FAILURES
   function automatic void fail(string message);
     errors++;
@@ -142,6 +152,11 @@ module ogm_bench #(
 
   task automatic finish_run();
     int total;
+    if (FIFO_MACROS > 0) begin
+      check(fifo_macro_monitors == FIFO_MACROS,
+            $sformatf("%0d FIFO macro monitors bound, expected %0d", fifo_macro_monitors, FIFO_MACROS));
+      check(fifo_checks > 0, "FIFO macro accesses never checked at an idle point");
+    end
     total = errors + edge_errors[0] + edge_errors[1] + edge_errors[2];
     $display("INFO %s: %0d triangles, %0d frames, %0d beats, %0d ring bytes checked, %0d core resets",
              test_name, accepted_all, frames_done_all, beats_checked, ring_bytes_checked, core_resets);
@@ -578,7 +593,38 @@ module ogm_bench #(
     wait_accepted();
     frame_requests++;
     wait_frames();
+    check_fifo_macros();
   endtask
+
+  // Each accepted triangle is written once into each FIFO macro and read back once, and a macro is enabled in no
+  // other cycle, as the FIFO macros' power budget assumes. Between two points at which the FIFO is empty and idle
+  // the counts from the monitors that a top binds to the macros must match the triangles accepted. A core reset
+  // drops the FIFO, so an interval with one is not judged.
+  function automatic void fifo_macro_baseline();
+    fifo_writes_base = fifo_macro_writes;
+    fifo_reads_base = fifo_macro_reads;
+    fifo_unknown_base = fifo_macro_unknown;
+    fifo_accepted_base = accepted_all;
+    fifo_resets_base = core_resets;
+  endfunction
+
+  function automatic void check_fifo_macros();
+    longint writes;
+    longint reads;
+    longint unknown;
+    longint expected;
+    writes = fifo_macro_writes - fifo_writes_base;
+    reads = fifo_macro_reads - fifo_reads_base;
+    unknown = fifo_macro_unknown - fifo_unknown_base;
+    expected = longint'(FIFO_MACROS) * longint'(accepted_all - fifo_accepted_base);
+    if (FIFO_MACROS > 0 && core_resets == fifo_resets_base && !core_in_reset) begin
+      check(writes == expected && reads == expected && unknown == 0,
+            $sformatf("FIFO macros: %0d writes, %0d reads, %0d unknown for %0d triangles, expected %0d of each",
+                      writes, reads, unknown, accepted_all - fifo_accepted_base, expected));
+      fifo_checks++;
+    end
+    fifo_macro_baseline();
+  endfunction
 
   // RING ACCESS
   task automatic ring_post(logic [7:0] header, logic [7:0] address, logic [7:0] data, output int id);
@@ -727,6 +773,7 @@ module ogm_bench #(
     wait (ring_started && core_started);
     edge_enable = 1'b1;
     wait_ready();
+    fifo_macro_baseline();
   endtask
 
   // TRIANGLE SOURCES
@@ -793,6 +840,9 @@ module ogm_bench #(
     wait_accepted();
     wait_frames();
     check(expected_beats.size() == 0, "frames closed but not swept at the end");
+    if (FIFO_MACROS > 0)
+      $display("INFO FIFO macro accesses checked over %0d idle intervals: %0d writes, %0d reads", fifo_checks,
+               fifo_macro_writes, fifo_macro_reads);
   endtask
 
 endmodule

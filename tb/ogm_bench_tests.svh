@@ -13,6 +13,15 @@ function automatic int interval_figure(int first, int last, bit per_stamp);
   return int'((span * 100 + count / 2) / count);
 endfunction
 
+// Peak rate of one triangle and one stamp every two cycles. The walker starts each triangle in the slot after the
+// last stamp of the one before, so a stream without hazards takes exactly two cycles for each stamp in the boxes.
+localparam int PEAK_INTERVAL_X100 = 200;
+
+function automatic void check_peak_rate(string what, int interval);
+  check(interval <= PEAK_INTERVAL_X100, $sformatf("%s at %0d cycles per 100, the peak rate allows %0d", what,
+                                                  interval, PEAK_INTERVAL_X100));
+endfunction
+
 task automatic test_workload();
   int first;
   int pos_az;
@@ -24,6 +33,10 @@ task automatic test_workload();
   int x[4];
   int y[4];
   int inc;
+  int width;
+  int height;
+  int box_stamps;
+  int interval;
 
   tri_valid_percent = 100;
   grid_ready_percent = 100;
@@ -37,7 +50,9 @@ task automatic test_workload();
   wait_accepted();
   for (int n = first; n < first + 700; n++)
     check(accept_stamps[n] == 1, "one-stamp triangle with another stamp count");
-  $display("FIGURE triangle_interval_x100 %0d", interval_figure(first + 300, first + 699, 0));
+  interval = interval_figure(first + 300, first + 699, 0);
+  $display("FIGURE triangle_interval_x100 %0d", interval);
+  check_peak_rate("one-stamp triangles", interval);
   frame_check();
 
   // four-stamp triangles on 2 x 2 tiles, no tile repeated within 64 triangles
@@ -51,7 +66,9 @@ task automatic test_workload();
   wait_accepted();
   for (int n = first; n < first + 600; n++)
     check(accept_stamps[n] == 4, "four-stamp triangle with another stamp count");
-  $display("FIGURE stamp_interval_x100 %0d", interval_figure(first + 300, first + 599, 1));
+  interval = interval_figure(first + 300, first + 599, 1);
+  $display("FIGURE stamp_interval_x100 %0d", interval);
+  check_peak_rate("four-stamp triangles", interval);
   frame_check();
 
   // mesh of stamp-sized quads, two triangles a quad sharing their diagonal, three passes
@@ -79,6 +96,25 @@ task automatic test_workload();
   end
   wait_accepted();
   $display("FIGURE mesh_stamp_interval_x100 %0d", interval_figure(first + 448, first + 671, 1));
+  frame_check();
+
+  // boxes of one to three stamps each way, so a stamp too many at the end of a row or of a box costs time; the
+  // walker steps over every stamp of the box, covered or not, and the rate holds once the FIFO has filled
+  first = accept_cycles.size();
+  box_stamps = 0;
+  for (int n = 0; n < 600; n++) begin
+    width = 1 + n % 3;
+    height = 1 + (n / 3) % 3;
+    if (n > 299)
+      box_stamps += width * height;
+    tile = (n * 11) % (AZIMUTH_STAMPS / 2);
+    send(block_triangle(LANES, 4 * (tile % (AZIMUTH_STAMPS / 4)), 4 * (tile / (AZIMUTH_STAMPS / 4)), width, height,
+                        random.range(0, 15), random.range(-6, 6)));
+  end
+  wait_accepted();
+  interval = int'(((accept_cycles[first + 599] - accept_cycles[first + 299]) * 100 + box_stamps / 2) / box_stamps);
+  $display("INFO boxes of one to nine stamps: %0d cycles per 100 stamps", interval);
+  check_peak_rate("triangles of one to nine stamps", interval);
   frame_check();
 endtask
 

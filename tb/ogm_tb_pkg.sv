@@ -2,6 +2,12 @@ package ogm_tb_pkg;
 
   import ogm_ref_model::*;
 
+  // FIFO MACRO ACTIVITY
+  int fifo_macro_monitors;                    // one for each bound macro
+  longint fifo_macro_writes;
+  longint fifo_macro_reads;
+  longint fifo_macro_unknown;                 // enable, or write with enable, neither 0 nor 1
+
   // Seeded generator, so every simulator draws the same sequence
   class random_source;
     longint unsigned state;

@@ -26,3 +26,4 @@ tb/ogm_edge_monitor.sv
 tb/ogm_bench.sv
 tb/ogm_tb.sv
 tb/ogm_tb_lanes8.sv
+tb/ogm_tb_macros.sv
