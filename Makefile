@@ -58,11 +58,13 @@ sim-macros:
 ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 sim-macros tool-names tool-names-fails
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, the project's own checks, then the whole sign-off run. The run ends
-# on SIGNOFF OPEN (exit 0) while every failure stands in signoff/pending.
+# Every stage to GDS and the hand-off views, the project's own checks, then the whole sign-off run, which records
+# its figures in runs/signoff.csv. The run ends on SIGNOFF OPEN (exit 0) while every failure stands in
+# signoff/pending.
+SIGNOFF_FLAGS ?= --record
 signoff: pnr-final gds views pnr-routed-picture
 	$(MAKE) own-checks
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*
