@@ -89,3 +89,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 7 tracks
      - 18 (sampled)
      - 8,636
+   * - r07 (four draws)
+     - 72a624c
+     - sign-off, drc only (PASS in each draw)
+     - +48.4
+     - 0
+     - +4.6 (FF)
+     - 7 tracks
+     - 0 (4 x 77 windows)
+     - 8,636
