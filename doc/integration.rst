@@ -3,7 +3,8 @@ Integration notes
 
 The mapper is one flat hard block, ``ogm_mapper``, placed four times in the accelerator, once for each sector. These
 notes cover what the chip needs to know to place, clock, reset, power and time it. The ports and registers are in
-:doc:`interface`. Figures name the run of the layout they were measured on and the make target that measured them.
+:doc:`interface`. Figures name the run of the layout they were measured on and the make target or sign-off check
+that measured them.
 
 Views
 -----
@@ -17,7 +18,10 @@ written from the same routed database and the same parasitics.
    * - view
      - contents
    * - ``ogm_mapper.gds``
-     - the layout. The macros stay as black boxes, because the kit ships their LEF views only.
+     - the layout. The two FakeRAM macros, ``fakeram_256x128`` and ``fakeram7_128x64``, are streamed as empty cells
+       under their own names, because the kit ships no layout for them. The chip's GDS merge must supply their
+       layouts. Sign-off checks the block's wires against the macros' pins but nothing inside the two cells
+       (DRC of run r07 on the layout of run r06).
    * - ``ogm_mapper.lef``
      - abstract: outline, signal pins, power straps and obstructions, with ``SYMMETRY X Y``
    * - ``ogm_mapper_SS.lib``, ``ogm_mapper_FF.lib``
@@ -67,27 +71,31 @@ the setup and hold requirement of each input and the late and early clock-to-out
 
 The margin is 10 ps, and every figure must lie within it. We derive it as follows.
 
-- The setup and hold figures of the inputs agreed within 0.3 ps and the early output figures within 0.2 ps in run r05.
-  That is the interpolation between table points.
-- The late output figures of the model read 4.7 to 5.5 ps short of the layout's on the ``core_clk`` outputs (0.8 to
-  1.1 ps on the ring outputs). The block's late clock path is derated by 1.03 more than its data path, and the chip
-  derates the whole clock-to-output arc as data. The model is therefore up to 6 ps optimistic on the late
-  clock-to-output time of a ``core_clk`` output. The outputs have more than 200 ps of setup slack at SS (run r05), so
-  we leave this as it is rather than derate the model's outputs by hand.
-- 10 ps passes that residual with some room, and is about 1% of the core period and the same as the hold uncertainty.
-  The faults the check is meant to catch are larger. A model of the other corner is 20 to 225 ps off on all but two
-  of the figures and 66 ps or more on every output, a model timed without the derates is 8 to 57 ps off on the
-  outputs, and a model of another layout is off by whatever that layout's port paths moved.
+- The setup and hold figures of the inputs agreed within 0.4 ps and the early output figures within 0.5 ps in run r06
+  (``make model-check``). That is the interpolation between table points.
+- The late output figures of the model read 4.7 to 5.3 ps short of the layout's on the ``core_clk`` outputs and 5.1
+  to 8.2 ps short on the ``ring_clk`` outputs (run r06, ``make model-check``). The block's late clock path is derated
+  by 1.03 more than its data path, and the chip derates the whole clock-to-output arc as data. The model is therefore
+  up to 5.3 ps optimistic on the late clock-to-output time of a ``core_clk`` output and up to 8.2 ps on a ``ring_clk``
+  output. The ``core_clk`` outputs have at least 198.0 ps of setup slack at SS and the ring outputs more than 4.7 ns
+  (run r06, ``make timing-reports``), so we leave this as it is rather than derate the model's outputs by hand.
+- 10 ps passes that residual, with 1.8 ps to spare on the ring outputs at SS, and is about 1% of the core period and
+  the same as the hold uncertainty. The faults the check is meant to catch were larger in run r05, the last run on
+  which we measured them. A model of the other corner was 20 to 225 ps off on all but two of the figures and 66 ps or
+  more on every output, and a model timed without the derates was 8 to 57 ps off on the outputs. These faults were
+  not repeated on run r06. A model of another layout is off by whatever that layout's port paths moved.
 
 ``make model-check-fails`` adds 25 ps to the setup arc of ``tri_tvalid`` in a copy of the SS model, and requires the
-check to fail on that arc and no other. Both targets run in under half a minute.
+check to fail on that arc and no other. In run r06 it failed on that arc alone, which read 25.0 ps off the layout's.
+Both targets run in under half a minute.
 
 Outline and pins
 ----------------
 
 - The outline is a rectangle of 238.14 x 158.76 um, wider east to west (run r02). It is fixed at RTL freeze and given
   in the README with the run that measured it.
-- Signals use M1 to M7. Every signal pin lies on the die edge. The pins below are read from the abstract of run r05.
+- Signals use M1 to M7. Every signal pin lies on the die edge. The pins below are read from the abstract of run r06
+  (``make views``).
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +184,10 @@ Clocks
   ``ring_clk`` period of up to 20 ns.
 - The block's clock tree starts at ``core_clk`` with its root buffer at the pin, in the south-east corner. A trunk on M7
   and M6 runs to an H-tree that feeds the four channels and the south band. ``ring_clk`` has a small tree of its own
-  near the south pins.
+  near the south pins, behind a chain of ten buffers at its root (see `Shift mode`_).
 
-The tree as built, from the clock report of run r05 (``make clock-report``, every register and macro clock pin, with
-the grade's derates and a ``BUFx4`` driving the pin):
+The tree as built, from the clock report of run r06 (written by ``make views`` as ``make clock-report`` writes it,
+every register and macro clock pin, with the grade's derates and a ``BUFx4`` driving the pin):
 
 .. list-table::
    :header-rows: 1
@@ -190,30 +198,32 @@ the grade's derates and a ``BUFx4`` driving the pin):
      - ``ring_clk`` insertion
      - worst clock transition
    * - SS (aged)
-     - 207.3 to 298.1 ps
-     - 39.0 ps
-     - 45.4 to 59.8 ps
-     - 41.8 ps
+     - 207.1 to 297.6 ps
+     - 38.7 ps
+     - 237.5 to 294.5 ps
+     - 41.7 ps
    * - TT
-     - 164.0 to 219.9 ps
-     - 25.8 ps
-     - 33.8 to 42.2 ps
-     - 29.9 ps
+     - 163.9 to 219.5 ps
+     - 25.6 ps
+     - 182.6 to 213.0 ps
+     - 30.1 ps
    * - FF
-     - 141.2 to 187.2 ps
-     - 20.4 ps
-     - 27.9 to 34.7 ps
-     - 28.2 ps
+     - 141.1 to 186.8 ps
+     - 20.2 ps
+     - 151.9 to 176.9 ps
+     - 28.4 ps
 
-The mean insertion of ``core_clk`` over the registers is 246.8 ps at SS and 167.7 ps at FF, with the pin driven by
-an ideal edge (``make views``, run r05). The clock report drives the pin with a ``BUFx4``, which gives about 20 ps of
-transition there, and the model's clock-tree arcs give the insertion for any other transition. The transition at the
-pin must stay within 60 ps, the grade's limit on clock nets.
+The ``ring_clk`` tree has 1.1 ps of skew at SS and 1.0 ps at TT and FF in the same report. The mean insertion over the
+registers is 246.6 ps at SS and 167.6 ps at FF for ``core_clk``, and 263.5 ps at SS and 164.5 ps at FF for
+``ring_clk``, with the pin driven by an ideal edge (``make views``, run r06). The clock report drives the pin with a
+``BUFx4``, which gives about 20 ps of transition there, and the model's clock-tree arcs give the insertion for any other
+transition. The transition at each clock pin must stay within 60 ps, the grade's limit on clock nets.
 
-The port budgets count from the mean arrival at the block's registers. The spine must therefore deliver ``core_clk``
-to each instance such that the pin's arrival plus the block's mean insertion matches the clock of the chip's registers
-that talk to that instance, and any difference counts against the port budgets below. The four instances need no
-balancing against each other unless the chip passes data between them on ``core_clk``.
+The port budgets count from the mean arrival at the block's registers, for each clock on its own tree. The spine must
+therefore deliver ``core_clk`` to each instance such that the pin's arrival plus the block's mean insertion matches the
+clock of the chip's registers that talk to that instance, and any difference counts against the port budgets below.
+The same holds for ``ring_clk`` and the ring's registers. The four instances need no balancing against each other
+unless the chip passes data between them on ``core_clk``.
 
 Shift mode
 ~~~~~~~~~~
@@ -224,10 +234,18 @@ clock source with matched arrival at the two pins, since the block's shift const
 skew between the pins. A mismatch between the pins adds to the block's own skew on the paths between the two trees
 (for example the synchronizers of the configuration handshake) and on the ring ports.
 
-Inside the block the ``ring_clk`` tree is delayed at its root by a chain of buffers so that its mean insertion at SS
-matches that of the ``core_clk`` tree. Both pins therefore see the same insertion within the skew given in the clock
-report, and the layout's hold repair covers the paths between the trees in shift. In ``func`` the two clocks stay
-asynchronous and the delay has no effect beyond the ring ports' insertion.
+Inside the block the ``ring_clk`` tree is delayed at its root by a chain of ten ``BUFx4`` buffers, so that its mean
+insertion at SS matches that of the ``core_clk`` tree. In run r06 the mean clock arrival at SS was 267.9 ps on the ring
+tree and 258.0 ps on the core tree (sign-off, clocks check). The shift rows of the clock report take both trees as
+one ``scan_clk`` tree, with 207.1 to 297.6 ps of insertion and 38.7 ps of skew at SS (run r06), and the layout's hold
+repair covers the paths between the trees in shift. Shift hold passed with 11.8 ps of slack at SS and 4.6 ps at FF
+(run r06, sign-off slack check). Every port timed against ``scan_clk`` had at least 4,376.9 ps of setup slack at SS
+and 6.9 ps of hold slack at FF in shift (run r06, ``make timing-reports``).
+
+In ``func`` the two clocks stay asynchronous, and the delay only lengthens the insertion of ``ring_clk``, which the
+model's clock-tree arcs on that pin carry. The ring ports' budgets count from the mean arrival of the ring tree, so
+they are unchanged, and the chip's ring registers are balanced against the ``ring_clk`` pin's arrival plus that mean
+insertion as above.
 
 Resets
 ------
@@ -247,9 +265,10 @@ Inputs are budgeted to arrive 420 ps after the clock at the block's registers an
 the next edge, both counted from the mean arrival of the block's clock tree. Ring ports have 5 ns each way. Every
 output comes from a flip-flop, with only buffers and inverters after it (one inverter restores the scan flop's inverted
 output). Inputs pass a buffer at the pin and a few gates before their first register, 13 cells with repair and hold
-buffers on the worst ``tri_tvalid`` path. In scan shift every port has 5 ns against ``scan_clk``.
+buffers on the worst ``tri_tvalid`` path (run r06, ``make timing-reports``). In scan shift every port has 5 ns against
+``scan_clk``.
 
-Worst slack of each port group in ``func``, from the timing reports of run r05 (``make timing-reports``, setup at SS
+Worst slack of each port group in ``func``, from the timing reports of run r06 (``make timing-reports``, setup at SS
 with aging, hold at FF):
 
 .. list-table::
@@ -263,43 +282,43 @@ with aging, hold at FF):
    * - ``tri_tvalid``
      - ``core_clk``
      - 420 ps in
-     - 64.7 ps
-     - 22.1 ps
+     - 43.9 ps
+     - 11.1 ps
    * - ``tri_tdata``
      - ``core_clk``
      - 420 ps in
-     - 241.0 ps
-     - 5.9 ps
+     - 241.3 ps
+     - 6.8 ps
    * - ``frame_sync``, ``grid_tready``
      - ``core_clk``
      - 420 ps in
-     - 97.3 ps
-     - 8.1 ps
+     - 78.4 ps
+     - 9.0 ps
    * - ``scan_in``
      - both
-     - 420 ps in (``func``)
+     - 420 ps in, 5 ns for ``scan_in[8]`` (``func``)
      - 253.6 ps
-     - 1.8 ps (``scan_in[8]``)
+     - 10.8 ps (``scan_in[7]``)
    * - ``tri_tready``, ``grid_tvalid``, ``grid_tlast``, ``grid_tdata``
      - ``core_clk``
      - 375 ps out
-     - 204.7 ps
-     - 34.9 ps
+     - 198.0 ps
+     - 33.1 ps
    * - ``scan_out``
      - both
-     - 375 ps out (``func``)
-     - 316.4 ps
-     - 31.4 ps
+     - 375 ps out, 5 ns for ``scan_out[8]`` (``func``)
+     - 313.0 ps
+     - 24.0 ps
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 5 ns in
-     - 4,442.7 ps
-     - 12.1 ps
+     - 4,365.4 ps
+     - 9.5 ps
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - 5 ns out
-     - 4,811.5 ps
-     - 47.4 ps
+     - 4,784.0 ps
+     - 57.3 ps
 
 ``scan_en`` is held low by case analysis in ``func`` and has no path there.
 
@@ -309,17 +328,48 @@ Timing reports
 ``make timing-reports`` times the routed layout with its parasitics in both modes, exactly as the mode constraints and
 the grade set them at each corner: setup and hold at SS with the aged derates, and hold at FF with the capture-clock
 derate. Each report holds the summary by clock group, the worst paths of each group in full with their clock paths,
-the worst slack of every port and the worst port paths in full. All four take under half a minute together. In run r05
-``func`` had 38.9 ps of setup slack at SS and 14.9 ps and 1.8 ps of hold slack at SS and FF. Our reports use the
-router's extraction. Sign-off extracts afresh and read +50.1 ps of setup slack in the same run.
+the worst slack of every port and the worst port paths in full. All four take under half a minute together. Our
+reports use the router's extraction, and sign-off extracts afresh. Worst slack of each mode in run r06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - ``make timing-reports``
+     - sign-off (slack check)
+   * - ``func``
+     - setup, SS
+     - 32.0 ps
+     - 48.4 ps
+   * - ``func``
+     - hold, SS
+     - 14.7 ps
+     - 14.1 ps
+   * - ``func``
+     - hold, FF
+     - 5.0 ps
+     - 4.6 ps
+   * - ``shift``
+     - setup, SS
+     - 891.1 ps on the reset bound, 4,376.9 ps on ``scan_clk`` paths
+     - 891.3 ps on the reset bound
+   * - ``shift``
+     - hold, SS
+     - 10.1 ps
+     - 11.8 ps
+   * - ``shift``
+     - hold, FF
+     - 5.0 ps
+     - 4.6 ps
 
 Scan
 ----
 
 There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` in the ``core_clk`` domain and ``scan_in[8]`` to
 ``scan_out[8]`` in the ``ring_clk`` domain, with ``scan_en`` shared. The scan flip-flop has only an inverted output, so
-each chain inverts once per flip-flop. In run r05 the core chains hold 1,414 or 1,415 flip-flops and the ring chain
-98, so chains 1 to 7 invert from input to output and chains 0 and 8 do not.
+each chain inverts once per flip-flop. In run r06 the core chains hold 1,414 or 1,415 flip-flops and the ring chain
+98 (``make views``), so chains 1 to 7 invert from input to output and chains 0 and 8 do not.
 
 ``ogm_mapper_scan.stil`` gives each chain's ports, length, clock pin, inversion and cells from scan input to scan
 output. It is read from the routed netlist, and ``make views`` fails where that order differs from the one that the
@@ -328,15 +378,17 @@ placement stage stitched. A cell marked ``!`` holds the complement of the cell b
 Power
 -----
 
-- VDD and VSS are pins on M9 only: straps 1.6 um wide running north to south from y 1.07 to 157.7 um, 45 for VDD
-  with their left edges at x = 1.63 + 5.4k um and 44 for VSS at x = 4.33 + 5.4k um. Inside, M8 lines and via stacks
-  join them to the cell rails and to the macros' supply pins. The chip's grid joins the straps on M9 at the north and
-  south edges or from the pad layer above.
+- VDD and VSS are pins on M9 only: straps 1.6 um wide running north to south, 44 for VDD with their left edges at
+  x = 1.63 + 5.4k um (k = 0 to 43) and 43 for VSS at x = 4.33 + 5.4k um (k = 0 to 42). The VDD straps run from
+  y 1.07 to 157.69 um and the VSS straps from y 1.04 to 157.72 um, the three westmost from 1.07 um (abstract of
+  run r06). Inside, M8 lines 64 nm wide and via stacks join them to the cell rails and to the macros' supply pins
+  (specification, Power). The chip's grid joins the straps on M9 at the north and south edges or from the pad layer
+  above.
 - The sign-off budget counts 3 mW for each grid bank and 1 mW for each FIFO macro on top of the cells' power. Sign-off
-  put the block at 84.4 mW on the bench's workload, 56.1 mW of it in the macros (run r05).
-- Static IR drop is held within 2% on each rail. Sign-off measured 0.77% (5.4 mV) on the worse rail in run r05, with
-  ideal supplies on every M9 strap, so 1.23% (8.6 mV at 0.70 V) is left for the chip's grid from its supply up to
-  the block's straps.
+  put the block at 84.46 mW on the bench's workload at TT, 56.13 mW of it in the macros (run r06, power check).
+- Static IR drop is held within 2% on each rail. Sign-off measured 0.77% (5.38 mV) on VDD and 0.71% (4.99 mV) on VSS
+  in run r06 (IR drop check), with ideal supplies on every M9 strap, so 1.23% (8.6 mV at 0.70 V) is left for the
+  chip's grid from its supply up to the block's straps.
 
 Estimates
 ---------
@@ -344,6 +396,6 @@ Estimates
 The two macros, ``fakeram_256x128`` and ``fakeram7_128x64``, have typical views only. Their timing carries a derate of
 1.10 late (1.166 with aging at SS) and 0.90 early in place of a slow and a fast view, and their power is what their
 Liberty and the sign-off budget give. Every figure that involves a macro path is therefore an estimate: the setup
-slack to and from the macros (505.8 ps at SS), their hold slack (75.6 ps at SS, 9.5 ps at FF, run r05), the power and
-the IR drop. The macro paths are registered at the macro edge on both sides inside the block, and no port path passes
-a macro, so the model's port arcs do not rest on the macro views.
+slack to and from the macros (507.2 ps at SS), their hold slack (79.4 ps at SS, 10.0 ps at FF, run r06,
+``make timing-reports``), the power and the IR drop. The macro paths are registered at the macro edge on both sides
+inside the block, and no port path passes a macro, so the model's port arcs do not rest on the macro views.
