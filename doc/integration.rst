@@ -4,7 +4,8 @@ Integration notes
 The mapper is one flat hard block, ``ogm_mapper``, placed four times in the accelerator, once for each sector. These
 notes cover what the chip needs to know to place, clock, reset, power and time it. The ports and registers are in
 :doc:`interface`. Figures name the run of the layout they were measured on and the make target or sign-off check
-that measured them.
+that measured them. The layout of release 1.0 (run r08, built from a fresh clone) is byte for byte that of run r06,
+so the r06 figures hold for it.
 
 Views
 -----

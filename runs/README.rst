@@ -98,3 +98,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 7 tracks
      - 0 (4 x 77 windows)
      - 8,636
+   * - r08 (release 1.0)
+     - 08d8e0f
+     - whole sign-off from a fresh clone (SIGNOFF PASS)
+     - +48.4
+     - 0
+     - +4.6 (FF)
+     - 7 tracks
+     - 0 (sampled)
+     - 8,636
