@@ -13,6 +13,13 @@ checks_sim = $(POPPY) sim --timescale 1ns/1ps $(1) --top $(2) --seed $(CHECKS_SI
 # values, in place of unknown ones.
 checks_random_start = --two-state=random:$(1) --two-state-module $(2)
 
+# BENCH RUNS
+# $(call bench_run,TOP,FILES,TEST,SEED,LOG): one test of the bench's file list and FILES on top TOP, with
+# the simulator's seed equal to the bench's. Each run keeps to one thread, so that four can share the machine.
+BENCH_RUN_THREADS ?= 1
+bench_run = $(POPPY) sim --threads $(BENCH_RUN_THREADS) --build-threads $(BENCH_RUN_THREADS) -f tb/tb.f \
+	$(SIM_CELL_MODEL) $(2) --top $(1) --seed $(4) +test=$(3) +seed=$(4) +period_ns=0.938 > $(5) 2>&1
+
 # TOOL NAMES
 # Only this folder may name the synthesis, layout, simulation and equivalence tools.
 TOOL_NAMES = gatesyn|laypnr|poppy|eqcheck
