@@ -10,6 +10,7 @@ include flow/flow.mk
 include murphi/model.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
+include scripts/lockstep.mk
 
 .PHONY: all ci synth equivalence place early function-checks sim-lanes8 sim-macros signoff clean
 

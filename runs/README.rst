@@ -107,3 +107,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 7 tracks
      - 0 (sampled)
      - 8,636
+   * - r09 (walker mutant in lockstep)
+     - 8f0c0c0
+     - RTL simulation, sign-off mutant 12 beside the RTL (PASS, 18 runs, 1,431,852 core cycles)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
