@@ -32,6 +32,9 @@ pnr-picture: $(PNR_DIR)/placed.png
 $(PNR_DIR):
 	mkdir -p $@
 
+# A layout made elsewhere (PNR_GIVEN = 1, as for the ECO) is taken as it is, and no stage runs.
+ifneq ($(PNR_GIVEN),1)
+
 # A stage runs again only when the content of its inputs changes. Each hash takes in the hash of
 # the stage before, so a change reruns that stage and every later one.
 $(PNR_DIR)/%.hash: FORCE | $(PNR_DIR)
@@ -46,6 +49,8 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.hash | $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/%.odb:
 	$(pnr_env) $(PNR) $(PNR_STRICT) -exit -no_init -threads $(PNR_THREADS) \
 		-log $(PNR_DIR)/$*.log flow/$*.tcl || { rm -f $@; exit 1; }
+
+endif
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
 	$(pnr_env) PNR_DEF=$(PNR_DIR)/3_place.def PNR_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -97,6 +102,8 @@ pnr-final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 pnr-routed-picture: $(PNR_DIR)/routed.png
 
+ifneq ($(PNR_GIVEN),1)
+
 # Each hash is taken after the one of the stage before, so that a change upstream shows in the
 # same call.
 $(PNR_DIR)/2_pdn.hash: $(PNR_DIR)/1_floorplan.hash
@@ -110,6 +117,8 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.hash | $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.hash | $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.hash | $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.hash | $(PNR_DIR)/7_eco.odb
+
+endif
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
 
@@ -127,7 +136,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds_merge.py
 
 # HAND-OFF VIEWS
 # Each corner's timing model, and each mode's constraints at each corner, come from a session of
-# their own.
+# their own. Each mode's aged timing reports, setup and hold at SS and hold at FF, are made by the
+# rules of make timing-reports.
 PNR_VIEW_MODES ?= func shift
 views_work = $(PNR_VIEWS)/work
 views_inputs = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(pnr_common) flow/timing.tcl flow/scan.tcl \
@@ -137,7 +147,9 @@ views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/$(PNR_TOP)_$(corner).li
 		$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_$(mode)_$(corner).sdc)) \
 	$(PNR_VIEWS)/$(PNR_TOP).lef $(PNR_VIEWS)/$(PNR_TOP).gds $(PNR_VIEWS)/$(PNR_TOP).v \
 	$(PNR_VIEWS)/$(PNR_TOP).spef $(PNR_VIEWS)/$(PNR_TOP)_scan.stil \
-	$(PNR_VIEWS)/$(PNR_TOP)_clock_report.txt
+	$(PNR_VIEWS)/$(PNR_TOP)_clock_report.txt \
+	$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_timing_$(mode)_SS.rpt \
+		$(PNR_VIEWS)/$(PNR_TOP)_timing_$(mode)_FF.rpt)
 
 $(PNR_VIEWS) $(views_work):
 	mkdir -p $@

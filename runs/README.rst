@@ -108,7 +108,7 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 0 (sampled)
      - 8,636
    * - r09 (walker mutant in lockstep)
-     - 8f0c0c0
+     - 56688b6
      - RTL simulation, sign-off mutant 12 beside the RTL (PASS, 18 runs, 1,431,852 core cycles)
      - 
      - 

@@ -172,12 +172,16 @@ reset-sim-fails: tb/ogm_reset_tb.sv
 # TIMING REPORTS
 # The routed layout with its parasitics in each mode: setup and hold at SS with the aged derates,
 # hold at FF with the capture-clock derate, as the mode constraints set them at each corner.
+# The reports are written among the hand-off views, and their excerpts and logs beside the
+# other checks.
 TIMING_DIR = $(CHECKS_DIR)/timing
 TIMING_LAYOUT ?= $(PNR_DIR)/6_final.odb
 TIMING_SPEF ?= $(PNR_DIR)/6_final.spef
-TIMING_MODES = func shift
+TIMING_MODES = $(PNR_VIEW_MODES)
 TIMING_PATHS ?= 5
-TIMING_SCENES = $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode)_SS.rpt $(TIMING_DIR)/$(mode)_FF.rpt)
+TIMING_SCENES = $(foreach mode,$(TIMING_MODES),$(PNR_VIEWS)/$(PNR_TOP)_timing_$(mode)_SS.rpt \
+	$(PNR_VIEWS)/$(PNR_TOP)_timing_$(mode)_FF.rpt)
+timing_command = make timing-reports$(if $(filter 1,$(PNR_GIVEN)), PNR_GIVEN=1) PNR_DIR=$(PNR_DIR)
 
 .PHONY: clock-figures timing-reports model-check model-check-fails
 
@@ -188,12 +192,13 @@ timing-reports: $(TIMING_SCENES)
 	@for report in $^; do sed -n '/^mode /,/^$$/p' $$report; done | awk 'NR == 1 || !/^mode /'
 
 define timing_scene
-$(TIMING_DIR)/$(1)_$(2).rpt: $(TIMING_LAYOUT) $(TIMING_SPEF) scripts/timing_reports.tcl $(wildcard constraints/*)
-	@mkdir -p $$(@D)
+$(PNR_VIEWS)/$(PNR_TOP)_timing_$(1)_$(2).rpt: $(TIMING_LAYOUT) $(TIMING_SPEF) scripts/timing_reports.tcl \
+		$(wildcard constraints/*)
+	@mkdir -p $$(@D) $(TIMING_DIR)
 	CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SPEF=$(TIMING_SPEF) CHECK_CORNER=$(2) CHECK_MODE=$(1) \
 		CHECK_SDC=constraints/ogm_mapper_$(1).sdc CHECK_CHECKS="$(3)" CHECK_PATHS=$(TIMING_PATHS) \
 		CHECK_REPORT=$$@ CHECK_EXCERPT=$(TIMING_DIR)/$(1)_$(2).excerpt.txt \
-		CHECK_TITLE='Excerpt of "make timing-reports PNR_DIR=$(PNR_DIR)" (scripts/timing_reports.tcl)' \
+		CHECK_TITLE='Excerpt of "$(timing_command)" (scripts/timing_reports.tcl)' \
 		$(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/timing_reports.tcl > $(TIMING_DIR)/$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(TIMING_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
 endef

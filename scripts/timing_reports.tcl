@@ -203,22 +203,28 @@ foreach check $checks {
 }
 
 # EXCERPT
-# The tables and the worst path of the check with the least slack, with its clock paths.
-set critical [lindex [lsort -real -stride 2 -index 1 $check_slack] 0]
-set side [dict get {setup max hold min} $critical]
-set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
-with_output_to_variable worst [list report_checks -path_delay $side -to [get_property $end endpoint] \
-    -format full_clock_expanded -digits 1]
+# The summary and the worst path of each check, with its clock paths. The path is printed from its
+# endpoint within its own group, so that it is listed alone. -path_group reads a list, so the group
+# "path delay" goes in as one element.
 set excerpt [open $excerpt_file w]
 puts $excerpt "# $title on $layout_file with [file tail $spef_file], mode $mode, corner $corner.\
-    Macro paths rest on the macros' typical-only views and are estimates."
+    The full report is the view [file tail $report_file]. Macro paths rest on the macros' typical-only\
+    views and are estimates."
 puts $excerpt [join [lrange $head 1 2] "\n"]
 puts $excerpt ""
 puts $excerpt [join $summary "\n"]
-puts $excerpt ""
-puts $excerpt [join $ports "\n"]
-puts $excerpt "\nWorst $critical path:\n"
-puts $excerpt [string trim $worst]
+foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    set end [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+    with_output_to_variable worst [list report_checks -path_delay $side -to [get_property $end endpoint] \
+        -path_group [list [$end path_group_name]] -format full_clock_expanded -digits 1]
+    if {[regexp -all {slack \(} $worst] != 1 || ![regexp {(-?[0-9.]+) +slack \(} $worst -> slack]
+            || $slack != [format %.1f [dict get $check_slack $check]] || [string match *WARNING* $worst]} {
+        error "the worst $check path in mode $mode at $corner was not printed alone with its slack"
+    }
+    puts $excerpt "\nWorst $check path:\n"
+    puts $excerpt [string trim $worst]
+}
 close $excerpt
 
 puts [join $summary "\n"]
