@@ -11,8 +11,9 @@ include murphi/model.mk
 include tools/checks_tools.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
+include eco/eco.mk
 
-.PHONY: all ci synth equivalence place early function-checks sim-lanes8 sim-macros signoff clean
+.PHONY: all ci synth equivalence place early function-checks eco1-function-checks sim-lanes8 sim-macros signoff clean
 
 all: pnr
 
@@ -55,17 +56,27 @@ sim-lanes8:
 sim-macros:
 	$(call sim_top,ogm_tb_macros)
 
+# FUNCTION OF THE ECO
+# Sign-off's checks on the sources of the patched copy.
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+eco1-function-checks: eco1-src
+	signoff run $(ECO1_CONFIG) --only $(ECO1_FUNCTION_CHECKS) --out build/signoff/eco1-function
+
 # CONTINUOUS INTEGRATION
-ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 sim-macros tool-names tool-names-fails
+ci: function-checks place equivalence early check-floorplan-fails sim-lanes8 sim-macros tool-names tool-names-fails \
+	eco1-function-checks
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, the project's own checks, then the whole sign-off run, which records
-# its figures in runs/signoff.csv. The run ends on SIGNOFF OPEN (exit 0) while every failure stands in
-# signoff/pending.
+# Release 1.0 and the ECO of release 1.1: every stage to GDS and the hand-off views of each, the project's own
+# checks on each, then the whole sign-off run of each, which records its figures in runs/signoff.csv. A run ends
+# on SIGNOFF OPEN (exit 0) while every failure stands in signoff/pending.
 SIGNOFF_FLAGS ?= --record
-signoff: pnr-final gds views pnr-routed-picture
+signoff: pnr-final gds views pnr-routed-picture eco1-views
 	$(MAKE) own-checks
+	$(MAKE) eco1-own-checks
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*

@@ -5,6 +5,8 @@ The mapper ``ogm_mapper`` takes triangles in polar bin coordinates on an AXI4-St
 increment into every grid cell that the triangle touches, and at each frame pulse decays the 256 x 128 grid and streams
 it out on a second AXI4-Stream. A register ring in its own clock domain carries configuration and status. This note gives
 everything that can be seen at the ports and registers, and is the reference for the testbench and the reference model.
+It describes release 1.1. Release 1.0 differs only where a row or paragraph says so (the overrun count and the
+``CONTROL`` command, see `Commands`_).
 
 Ports
 -----
@@ -217,7 +219,7 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``CONTROL``
      - write
      - 
-     - bit 0: clear command; reads as 0
+     - bit 0 clear command, bit 1 overrun clear (1.1); reads as 0
    * - 0x02
      - ``DECAY_SHIFT``
      - read, write
@@ -237,7 +239,8 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``STATUS``
      - read
      - 
-     - bit 0 configuration valid, bit 1 clear pending or running, bit 2 sweep running
+     - bit 0 configuration valid, bit 1 clear pending or running, bit 2 sweep running, bit 3 overrun clear
+       pending (1.1)
    * - 0x06, 0x07
      - ``TRIANGLE_COUNT``
      - read
@@ -252,9 +255,11 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``OVERRUN_COUNT``
      - read
      - 0
-     - frame pulses ignored
+     - frame pulses ignored, held at 255 (1.1)
 
-Other addresses read as 0 and ignore writes. The counters wrap. ``STATUS`` and the counters are shadows of core state
+Other addresses read as 0 and ignore writes. ``TRIANGLE_COUNT`` and ``FRAME_COUNT`` wrap, because software reads them
+as rates. ``OVERRUN_COUNT`` wraps in release 1.0 and holds at 255 from release 1.1. Bits of ``STATUS`` that the table
+does not name read as 0. ``STATUS`` and the counters are shadows of core state
 and lag it by the crossing, a few hundred nanoseconds at most. A ring reset returns the shadows to 0 until the next copy.
 
 Configuration crossing
@@ -264,12 +269,44 @@ The configuration registers live in the ring domain and are read there without w
 bit, set by a write and by either reset. A background copier sends dirty registers, one at a time, to the core by a
 four-phase request and acknowledge handshake. The core keeps one received bit for each configuration register, cleared
 by the core reset, and its configuration is valid once every bit is set. While the ring sees the configuration as not
-valid, it marks every register dirty again. A clear command is sent once by the same copier, as an item of its own.
+valid, it marks every register dirty again. Commands written to ``CONTROL`` are sent once by the same copier, as an
+item of their own (see `Commands`_).
 
 So a reset of either domain, of any length and in any cycle of a copy, ends with both domains holding the same values.
 Between a ring write and its arrival in the core, the core uses the old value. A value that changes while triangles
 are in flight takes effect for the triangles that reach setup after its arrival, in the case of ``CLASS_MASK``, and for
 the next sweep that starts after its arrival, in the case of ``DECAY_SHIFT``.
+
+Commands
+--------
+
+A write to ``CONTROL`` carries up to two commands. Bit 0 clears the grid (see `Clear`_). Bit 1, from release 1.1,
+returns ``OVERRUN_COUNT`` to 0. A write with both bits set does both, and a write with neither does nothing. In release
+1.0 bit 1 is ignored and ``STATUS`` bit 3 reads 0.
+
+The ring keeps a two-bit pending command. A write ORs its bits into it at the ``ring_clk`` edge at which the packet's
+data byte is taken (edge n). The copier takes the pending bits into the held item and clears them at the same edge, so
+a write at the edge of the take stays pending for the next copy, and two writes before the take are sent as one
+command with the OR of their bits. With the copier idle and no other register dirty, the take is at edge n + 1 and the
+request to the core rises at edge n + 2. Each copy of another register before it adds about eight ``ring_clk`` cycles.
+
+The core carries out both bits of a delivered command together. Let c1 be the first rising edge of ``core_clk`` after
+the ``ring_clk`` edge at which the request rises, and c2, c3, c4 the edges that follow. The command is delivered at c3.
+A clear command takes ``tri_tready`` low at c4. An overrun clear sets the count to 0 at c4, and a ``frame_sync`` pulse
+is counted one edge after it is sampled. So a pulse sampled at c3 or later that is ignored counts after the clear (the
+count reads 1 for one such pulse at c3), and one sampled at c2 or earlier is wiped by the clear.
+
+``STATUS`` shows each command from its write until the shadows show its effect:
+
+- bit 1 is set while grid-clear is pending in the ring, while a command with bit 0 is taken or requested, from the
+  acknowledge of such a command until the second status copy after it, and while the core reports a clear pending or
+  running. An overrun clear alone never sets it.
+- bit 3 is set while overrun-clear is pending in the ring, while a command with bit 1 is taken or requested, and from
+  the acknowledge of such a command until the second status copy after it. The first status copy after the acknowledge
+  may have been taken in the core before the command arrived, and the second was taken after it. Once bit 3 reads 0,
+  a read of ``OVERRUN_COUNT`` shows the count after the clear.
+
+The count then reads 0, or the number of pulses ignored since the clear, up to 255.
 
 Resets
 ------
@@ -294,7 +331,12 @@ copy of garbage for a configuration register and briefly run with it.
    * - ``ring_rst_n`` alone
      - returns the ring registers to their reset values, drops a packet that is passing through, and copies the reset
        values to the core. The core keeps its grid, FIFO and traffic running; configuration stays valid, and the new
-       values take effect as they arrive.
+       values take effect as they arrive. The ring registers and the copier are reset at the edge after the one at
+       which the reset takes effect at the ports. So a command is dropped when the reset takes effect at edge n + 1
+       or earlier (see `Commands`_), including one that the copier has taken at n + 1 and only loaded. When the reset
+       takes effect at n + 2 or later, the request has risen at or before that edge and the command completes, because
+       the core delivers it at c3, before the copier could load a new item. The counters keep counting, and the
+       shadows read 0 until the next status copy.
    * - both
      - everything above.
 
@@ -327,3 +369,17 @@ Requests that meet
      - a second zero pass follows
    * - ring read of a counter while the core updates it
      - returns the last copied snapshot, each byte from one snapshot per copy
+   * - overrun clear and an ignored ``frame_sync`` at the same core edge (1.1)
+     - the pulse counts after the clear, and the count reads 1
+   * - ignored ``frame_sync`` pulses while the count is 255 (1.1)
+     - the count stays at 255; in release 1.0 it wraps to 0
+   * - two ``CONTROL`` writes before the copier takes the command (1.1)
+     - one command with the OR of their bits
+   * - ``CONTROL`` write at the edge of the take (1.1)
+     - its bits stay pending and are sent by the next copy
+   * - ring reset taking effect at edge n + 1 or earlier (1.1)
+     - the command is dropped
+   * - ring reset taking effect at edge n + 2 or later (1.1)
+     - the command is delivered
+   * - core reset while a command is held or requested (1.1)
+     - the counters are 0 after the reset; a command whose request is still high is delivered after the reset ends

@@ -280,10 +280,59 @@ What they found, and what we decided:
 Each counterexample of a fault run, and each hazard pattern, is a stamp case in ``tests/cases/hazard_*.txt``, and the
 bench turns them into triangle sequences.
 
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 changes the overrun count and the ``CONTROL`` command as :doc:`interface` describes (see Commands) and adds
+spare cells. It is a functional ECO on the routed database of release 1.0, whose RTL, flow scripts and database stay as
+they are, so ``make`` still rebuilds release 1.0.
+
+The RTL change is small. The ring side gains a two-bit pending command (``u_regs.command_pending``) and a two-copy
+wait for the overrun clear (``u_regs.overrun_wait``). The core side gains a registered overrun-clear pulse
+(``u_config.overrun_clear``). The logic into the dirty bit of ``CONTROL``, the held item's data, the grid-clear wait,
+the ``STATUS`` read and the overrun counter changes, and nothing else does.
+
+The patch in ``eco/`` goes onto a copy of the sources, and the copy is synthesized with the release settings. The ECO
+stage then works on the release database in four sessions:
+
+- The new netlist takes the release's scan structure. Every chain flop gets its release cell and its place in the
+  chain, so that the netlist update finds only the functional change.
+- The router's netlist update takes the release database to that netlist. It keeps every cell that still serves and
+  adds only the new cones (33 gates and 5 registers in the run of record, with a few inverters and tie cells). The
+  new registers hang on the leaf net of the nearest release register with the same clock source. New cells and
+  changed nets are then repaired for slew and hold with every release cell and unchanged net held. Spare cells are
+  added, and every new cell takes the nearest free sites with no release wire on M1 or M2 within 60 nm, so that the
+  router need not move a release wire to reach it. Release cells are locked and never move.
+- The changed nets are routed in a session of their own. Every other net with wiring, the clock nets included, is
+  made special there, with its shapes as special wires, so the router cannot move or rip it. A new cell whose pin
+  the held wiring shuts in moves to another free site.
+- The wiring of the changed nets is spliced into the edited database, and fill, extraction and the views follow.
+
+The five new registers are not on the scan chains. The chains keep the release order, so the scan views are those of
+release 1.0, and the new registers and the spare flip-flops have no scan access.
+
+Spare cells
+~~~~~~~~~~~
+
+We take 1% of the release's 64,393 instances (fill and taps aside), 644 cells, as 43 clusters of 15: two
+``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``AO22x1``,
+``XOR2x1``, two ``DFFHQNx1`` and one ``TIELOx1`` that ties every input. The kit has no multiplexer cell, so
+``AO22x1`` with one of the cluster's inverters serves as one. The mix covers a small state change in one unit, such as
+a two-bit register with its next-state logic. Outputs are open.
+
+One cluster sits in each lane channel. The other 39 are shared among 20 um bins of the core by the largest remainder
+of each bin's cell count, in which cells of the sweep, configuration, register and hazard units count three times, and
+sit at the weighted centre of their bin. The spare flip-flops take their clock from the leaf net of the nearest release
+register on the ungated ``core_clk`` or ``ring_clk`` tree, with D tied, so that a later metal-only fix needs no new
+clock wiring. They are added sinks, and the clock report covers them. :doc:`integration` lists the clusters.
+
+The ECO's estimate of added cells is 705: about 60 for the change (some 40 gates of new cones, 5 registers, tie cells
+and a few repair buffers) and 645 spare cells. Its goal bounds the added cells at twice that, 1,410.
+
 Verification
 ------------
 
 The reference model in SystemVerilog (``model/``) implements :doc:`interface` at transaction level and is the
-testbench's scoreboard. The self-checking testbench (``tb/``) was written from the specification by an engineer who
-did not write the RTL. Its runs are listed in ``tb/README.rst``. Sign-off runs the bench on the RTL and the netlists,
+testbench's scoreboard. The self-checking testbench (``tb/``) was written from the specification, apart from the
+RTL. Its runs are listed in ``tb/README.rst``. Sign-off runs the bench on the RTL and the netlists,
 with coverage and mutants, and our own short run covers the ``LANES`` value that is not released.

@@ -1,0 +1,96 @@
+# ECO 1 (RELEASE 1.1)
+# The frozen sources stay as they are. The patch goes onto a copy in the build folder, the copy is
+# synthesized, and the ECO stage takes the release 1.0 routed database to the new netlist.
+ECO1_DIR = build/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_PATCH = eco/eco1.patch
+ECO1_COPIED = rtl tb model tests sim design.json
+ECO1_INPUTS = $(sort $(wildcard rtl/* tb/* model/* tests/cases/* sim/*)) design.json $(ECO1_PATCH)
+ECO1_DESIGN = $(ECO1_DIR)/design.json
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_DESIGN)
+
+# The copy is made again only when the content of a source or of the patch changes.
+$(ECO1_DIR)/src.hash: FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO1_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The copy's design file names the copy's files, from the project's root.
+$(ECO1_DESIGN): $(ECO1_DIR)/src.hash
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO1_PATCH)
+	python3 eco/copy_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
+
+# SYNTHESIS OF THE COPY
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_NETLIST = $(ECO1_SYNTH_DIR)/$(SYNTH_TOP).v
+
+eco1-synth: $(ECO1_NETLIST)
+
+# The inner call synthesizes with the main rule, so this one stays out of it.
+ifneq ($(SYNTH_DIR),$(ECO1_SYNTH_DIR))
+$(ECO1_NETLIST): $(ECO1_DESIGN) tools/synth.tcl $(wildcard constraints/*)
+	$(MAKE) synth SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+		SYNTH_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')"
+endif
+
+# LAYOUT
+# Four sessions on the release 1.0 database: the new netlist with the release's scan chains, the
+# netlist update with the new cells placed and the spare cells added, routing of the changed nets
+# with every other net held, and the final stage on the spliced wiring. The release layout is made
+# by the frozen flow first.
+ECO1_PNR = $(ECO1_DIR)/pnr
+ECO1_START = $(PNR_DIR)
+ECO1_LAYOUT_INPUTS = $(ECO1_NETLIST) $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.def \
+	$(ECO1_START)/3_place.chains $(wildcard eco/eco1_*.tcl) eco/splice_nets.py $(pnr_common) flow/timing.tcl \
+	$(wildcard $(PNR_HOOKS)/6_final.tcl $(PNR_HOOKS)/routing.tcl $(PNR_HOOKS)/scenes.tcl) $(PNR_SDC)
+eco1_env = ECO_RESULTS=$(ECO1_PNR) PNR_NETLIST=$(ECO1_NETLIST) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS)
+# $(call eco1_session,SCRIPT,RESULTS): one session, logged beside the results.
+eco1_session = $(eco1_env) PNR_RESULTS=$(2) $(PNR) $(PNR_STRICT) -exit -no_init -threads $(PNR_THREADS) \
+	-log $(ECO1_PNR)/$(1).log eco/$(1).tcl > /dev/null || { tail -20 $(ECO1_PNR)/$(1).log; exit 1; }
+
+.PHONY: eco1-layout eco1-gds eco1-views eco1-own-checks eco1-timing-reports
+
+eco1-layout: $(ECO1_PNR)/6_final.odb
+
+# Calls that take a layout as given (the views and checks below) leave it as it is.
+ifneq ($(PNR_GIVEN),1)
+
+$(ECO1_PNR)/layout.hash: FORCE $(ECO1_LAYOUT_INPUTS)
+	@mkdir -p $(@D)
+	@cat $(ECO1_LAYOUT_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_PNR)/6_final.odb: $(ECO1_PNR)/layout.hash
+	rm -f $(ECO1_PNR)/6_final.*
+	ECO_NETLIST=$(ECO1_NETLIST) ECO_START_DEF=$(ECO1_START)/6_final.def ECO_CHAINS=$(ECO1_START)/3_place.chains \
+		ECO_TARGET=$(ECO1_PNR)/eco1_target.v $(call eco1_session,eco1_target,$(ECO1_START))
+	ECO_TARGET=$(ECO1_PNR)/eco1_target.v $(call eco1_session,eco1_edit,$(ECO1_START))
+	$(call eco1_session,eco1_route,$(ECO1_START))
+	python3 eco/splice_nets.py $(ECO1_PNR)/eco1_edit.def $(ECO1_PNR)/eco1_routed.def $(ECO1_PNR)/eco1_edit.txt \
+		$(ECO1_PNR)/eco1_moved.txt > $(ECO1_PNR)/eco1_spliced.def
+	$(call eco1_session,eco1_final,$(ECO1_PNR)) || { rm -f $@; exit 1; }
+
+$(ECO1_PNR)/6_final.def $(ECO1_PNR)/6_final.v $(ECO1_PNR)/6_final.spef $(ECO1_PNR)/6_final.sdc: $(ECO1_PNR)/6_final.odb
+
+endif
+
+# VIEWS AND OWN CHECKS OF THE ECO LAYOUT
+# The release rules run on the ECO's folders, with the layout taken as it is.
+ECO1_GIVEN = PNR_GIVEN=1 PNR_DIR=$(ECO1_PNR) PNR_VIEWS=$(ECO1_DIR)/views CHECKS_DIR=$(ECO1_DIR)/checks \
+	CHECKS_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')" \
+	RESET_NETLIST=$(ECO1_NETLIST)
+
+eco1-gds: $(ECO1_PNR)/6_final.odb
+	$(MAKE) $(ECO1_GIVEN) $(ECO1_PNR)/6_final.gds
+
+eco1-views: eco1-gds
+	$(MAKE) $(ECO1_GIVEN) views pnr-routed-picture
+
+eco1-own-checks: eco1-gds
+	$(MAKE) $(ECO1_GIVEN) own-checks
