@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work for faults in normal operation, at limits, on errors and at mode changes, and
 against its budgets. A second set of cases came later from a reading of the plan and the requirements, and a third
-(R3) from a review of sign-off run r05. Each row gives
+(R3) from a review of sign-off run r05. The plan of ECO 1 (release 1.1) had the same review (ECO rows), and release
+1.0 a review of its own (R4). Each row gives
 the failing case, its severity, what we changed (or why nothing), and the test or run that covers it.
 
 .. list-table::
@@ -148,9 +149,9 @@ the failing case, its severity, what we changed (or why nothing), and the test o
        cycle where ``finish`` is high, in which the next triangle's load overwrites every register the step touches,
        or the walker goes idle and the next load overwrites them.
      - ``make sim-macros`` (in CI) passes and fails in all six runs on a copy with the enable tied to 1. Bench run
-       ``workload`` fails on a walker that issues an empty stamp after each triangle. A lockstep run of the walker
-       mutant beside the RTL (six runs, three seeds, about 1.67 million core cycles) showed no difference at the ports
-       or at any macro pin; this run is not part of the repository.
+       ``workload`` fails on a walker that issues an empty stamp after each triangle. ``make mutant-lockstep`` runs the
+       walker mutant beside the RTL (18 runs, six tests at three seeds, 1,431,852 core cycles) and found no difference
+       at the ports or at any macro pin (run r09); ``make mutant-lockstep-fails`` fails on two mutants that do differ.
    * - R3-2
      - From a random start state, assertions in the hazard, sweep and FIFO units fired at the first edges of a run,
        before the synchronized reset had taken effect, so random-start runs could not use them.
@@ -167,3 +168,64 @@ the failing case, its severity, what we changed (or why nothing), and the test o
        there that stops on a port the netlist lacks.
      - ``make equivalence`` in CI with the new script; ``make tool-names`` in CI fails on any tool name outside
        ``tools/``, and ``make tool-names-fails`` shows it failing on a planted name.
+   * - ECO-1
+     - The pending command needs new ``ring_clk`` flops and the overrun-clear pulse a new ``core_clk`` flop. Sign-off's
+       frozen clock tree counts an added flop, and the plan listed only removed cells, so the ECO run would fail.
+     - medium
+     - The removed cells and the added flops, the spare ones too, are listed under ``except`` by name with the reason.
+     - Whole ECO sign-off run (``frozen``: 91 added sinks and 8 removed cells allowed, 0 moved) and the clock report
+       of the ECO layout (run r10).
+   * - ECO-2
+     - The new cones sit under the clock branches to the south clusters, and the router moves neighbouring wires and
+       trunks whatever their wire type, while the frozen clock tree compares only cells, places and sinks. A moved
+       trunk would pass with changed insertion, against 4.6 ps of hold slack at FF.
+     - medium
+     - The changed nets are routed in a session of their own in which every other net, the clock nets included, is
+       special wiring, and the result is spliced back. New cells take free sites clear of release wires on M1 and M2.
+       The clock report is compared with release 1.0, and hold at FF is signed off in both modes.
+     - Run r10: 244 nets rerouted (listed in ``build/eco1/pnr/eco1_edit.txt``), every other net's wiring unchanged, clock
+       report and whole ECO sign-off run.
+   * - ECO-3
+     - At a count of 255, software writes ``CONTROL`` = 0x02 and reads ``OVERRUN_COUNT`` at once. It reads 255 for
+       several hundred ns, which looks like a new saturated count or a clear lost to a ring reset.
+     - medium
+     - ``STATUS`` bit 3, overrun clear pending, built like bit 1 from pending and held bit 1 with its own wait for the
+       second status copy.
+     - Bench run ``commands``: bit 3 polled from the write until it falls, then the count read 0, or 1 with a pulse
+       ignored at the clear's edge.
+   * - ECO-4
+     - A write at ring edge n, the take at n + 1 while the ring reset takes effect: the reset clears ``loaded`` and
+       the request before the request rises, and the clear is lost. The plan's reason was also wrong, since the held
+       item is reloaded during reset.
+     - low
+     - The rule is that a command whose request has not risen is dropped. The interface gives the edges: a reset
+       taking effect at n + 1 or earlier drops the command, at n + 2 or later it completes, because the ring
+       registers are reset one edge after the ports and the core delivers a risen request within three core cycles.
+     - Bench run ``commands``: ring resets taking effect at n to n + 4.
+   * - ECO-5
+     - Spare flops with tied clocks cannot be used under a frozen tree, since using one adds a sink and a leaf load in
+       a later metal-only fix, against 4.6 ps of hold slack at FF.
+     - low
+     - The spare flops hang on the nearest leaf net of the plain ``core_clk`` or ``ring_clk`` tree, with D tied. They
+       are added sinks and the clock report covers them.
+     - Clock report of the ECO layout and hold at FF in the ECO sign-off run (run r10).
+   * - R4-1
+     - Sign-off's DRC reads 77 of the 384 windows of a draw, and release 1.0 rests on four draws, which read 163
+       distinct windows and left 221 unread.
+     - medium
+     - On the release 1.1 layout the drc check runs under as many seeds as it takes, each with its own ``--out``, until
+       every window has been read once. ``scripts/drc_windows.py`` finds each draw's windows from its window files.
+     - Run r11.
+   * - R4-2
+     - The aged timing reports were not among the views, so ``make signoff`` did not build them, and each excerpt
+       showed a single path.
+     - low
+     - The four reports are views of each release. Each mode's SS excerpt shows its worst setup and worst hold path,
+       and each FF excerpt its worst hold path.
+     - ``make views`` and ``make eco1-views``; excerpts in ``runs/excerpts`` of runs r08 and r12.
+   * - R4-3
+     - The review table and the README cited a lockstep run of the walker's surviving mutant that was not in the
+       repository.
+     - low
+     - The run is ``make mutant-lockstep``, with the mutation as a patch applied to a copy at build time, outside CI.
+     - Run r09 (18 runs, no difference); ``make mutant-lockstep-fails``.

@@ -400,3 +400,193 @@ Liberty and the sign-off budget give. Every figure that involves a macro path is
 slack to and from the macros (507.2 ps at SS), their hold slack (79.4 ps at SS, 10.0 ps at FF, run r06,
 ``make timing-reports``), the power and the IR drop. The macro paths are registered at the macro edge on both sides
 inside the block, and no port path passes a macro, so the model's port arcs do not rest on the macro views.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is the ECO layout of release 1.0 (see the specification, ECO 1). Ports, pins, pin order, outline, clock
+tree and the place of every release cell are those of release 1.0, so the floorplan, pin and clock notes above hold
+for it. ``make eco1-views`` writes its hand-off views, under the same names as above, into ``build/eco1/views``, and
+``make eco1-own-checks`` runs our own checks on it.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - release 1.0
+     - release 1.1
+   * - 0x01
+     - ``CONTROL``
+     - bit 0 clear command
+     - bit 0 clear command, bit 1 overrun clear
+   * - 0x05
+     - ``STATUS``
+     - bits 0 to 2
+     - bit 3 overrun clear pending added; bit 1 follows grid clears only
+   * - 0x09
+     - ``OVERRUN_COUNT``
+     - wraps at 256
+     - holds at 255, cleared by ``CONTROL`` bit 1
+
+Software that polls ``OVERRUN_COUNT`` writes ``CONTROL`` = 0x02 after reading it, and waits for ``STATUS`` bit 3 to
+fall before it reads the count again. Release 1.0 ignores bit 1 and reads bit 3 as 0, so the same software runs on
+both releases, with a wrapping count on 1.0.
+
+New cells
+~~~~~~~~~
+
+The ECO removed eight cells of the release (six gates and two inverters of the replaced cones) and added 730: the new
+logic with its tie cells (80), five repair buffers and 645 spare cells. It added five registers, none of them on a
+scan chain: ``u_regs.command_pending[1:0]`` and ``u_regs.overrun_wait[1:0]`` on ``ring_clk``, and
+``u_config.overrun_clear`` on ``core_clk``. The scan views of release 1.0 therefore hold for 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster ``spare_NN`` holds ``spare_NN_inv_0`` and ``_1`` (``INVx2``), ``_nand2_0`` and ``_1`` (``NAND2x1``),
+``_nor2_0`` and ``_1`` (``NOR2x1``), ``_aoi21_0``, ``_aoi22_0``, ``_oai21_0``, ``_oai22_0``, ``_mux_0``
+(``AO22x1``), ``_xor2_0`` and ``_flop_0`` and ``_1`` (``DFFHQNx1``), all R cells but the L flip-flops, and
+``spare_NN_tie`` (``TIELOx1``), whose net ``spare_NN_tie_lo`` ties every input and each flip-flop's D. Outputs are
+open. The flip-flops are clocked from the leaf net named below, which a later metal-only fix can keep. The place is
+where the cluster was seeded; its cells lie on the nearest free sites clear of the release wiring, within 12 um. The
+list comes from the ECO stage's log (``build/eco1/pnr/eco1_edit.log``). Clusters 00 to 03 sit in lane channels 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - place (um)
+     - clock leaf net of its flip-flops
+   * - ``spare_00``
+     - 29.8, 107.7
+     - ``clknet_leaf_52_clock_tap_channel0_net``
+   * - ``spare_01``
+     - 89.3, 107.7
+     - ``clknet_leaf_24_clock_tap_channel1_net``
+   * - ``spare_02``
+     - 148.8, 107.7
+     - ``clknet_leaf_6_clock_tap_channel2_net``
+   * - ``spare_03``
+     - 208.3, 107.7
+     - ``clknet_leaf_26_clock_tap_channel3_net``
+   * - ``spare_04``
+     - 51.8, 14.7
+     - ``clknet_leaf_3_ring_clk``
+   * - ``spare_05``
+     - 75.1, 11.4
+     - ``clknet_leaf_28_clock_tap_south1_net``
+   * - ``spare_06``
+     - 90.7, 11.4
+     - ``clknet_leaf_36_clock_tap_south1_net``
+   * - ``spare_07``
+     - 111.2, 12.4
+     - ``clknet_leaf_77_clock_tap_south1_net``
+   * - ``spare_08``
+     - 131.0, 12.3
+     - ``clknet_leaf_39_clock_tap_south2_net``
+   * - ``spare_09``
+     - 150.7, 12.4
+     - ``clknet_leaf_80_clock_tap_south2_net``
+   * - ``spare_10``
+     - 52.1, 29.8
+     - ``clknet_leaf_31_clock_tap_south0_net``
+   * - ``spare_11``
+     - 71.1, 30.5
+     - ``clknet_leaf_10_clock_tap_south1_net``
+   * - ``spare_12``
+     - 90.5, 30.8
+     - ``clknet_leaf_47_clock_tap_south1_net``
+   * - ``spare_13``
+     - 110.9, 31.1
+     - ``clknet_leaf_90_clock_tap_south1_net``
+   * - ``spare_14``
+     - 131.3, 31.5
+     - ``clknet_leaf_10_clock_tap_south2_net``
+   * - ``spare_15``
+     - 152.1, 31.6
+     - ``clknet_leaf_53_clock_tap_south2_net``
+   * - ``spare_16``
+     - 166.8, 28.8
+     - ``clknet_leaf_88_clock_tap_south2_net``
+   * - ``spare_17``
+     - 10.6, 49.7
+     - ``clknet_leaf_1_clock_tap_south0_net``
+   * - ``spare_18``
+     - 90.5, 50.2
+     - ``clknet_leaf_48_clock_tap_south1_net``
+   * - ``spare_19``
+     - 110.3, 51.2
+     - ``clknet_leaf_58_clock_tap_south1_net``
+   * - ``spare_20``
+     - 132.0, 50.3
+     - ``clknet_leaf_23_clock_tap_south2_net``
+   * - ``spare_21``
+     - 150.7, 49.9
+     - ``clknet_leaf_65_clock_tap_south2_net``
+   * - ``spare_22``
+     - 167.9, 52.6
+     - ``clknet_leaf_96_clock_tap_south2_net``
+   * - ``spare_23``
+     - 209.0, 55.1
+     - ``clknet_leaf_20_clock_tap_south3_net``
+   * - ``spare_24``
+     - 31.1, 71.3
+     - ``clknet_leaf_27_clock_tap_channel0_net``
+   * - ``spare_25``
+     - 90.4, 71.2
+     - ``clknet_leaf_6_clock_tap_channel1_net``
+   * - ``spare_26``
+     - 150.0, 71.1
+     - ``clknet_leaf_69_clock_tap_channel2_net``
+   * - ``spare_27``
+     - 209.5, 71.1
+     - ``clknet_leaf_60_clock_tap_channel3_net``
+   * - ``spare_28``
+     - 31.3, 90.8
+     - ``clknet_leaf_3_clock_tap_channel0_net``
+   * - ``spare_29``
+     - 90.9, 90.6
+     - ``clknet_leaf_62_clock_tap_channel1_net``
+   * - ``spare_30``
+     - 150.4, 91.0
+     - ``clknet_leaf_36_clock_tap_channel2_net``
+   * - ``spare_31``
+     - 210.1, 91.1
+     - ``clknet_leaf_25_clock_tap_channel3_net``
+   * - ``spare_32``
+     - 31.1, 110.8
+     - ``clknet_leaf_55_clock_tap_channel0_net``
+   * - ``spare_33``
+     - 90.6, 110.8
+     - ``clknet_leaf_66_clock_tap_channel1_net``
+   * - ``spare_34``
+     - 150.0, 110.9
+     - ``clknet_leaf_8_clock_tap_channel2_net``
+   * - ``spare_35``
+     - 209.2, 110.6
+     - ``clknet_leaf_28_clock_tap_channel3_net``
+   * - ``spare_36``
+     - 30.6, 131.1
+     - ``clknet_leaf_15_clock_tap_channel0_net``
+   * - ``spare_37``
+     - 90.2, 131.3
+     - ``clknet_leaf_35_clock_tap_channel1_net``
+   * - ``spare_38``
+     - 149.7, 131.4
+     - ``clknet_leaf_13_clock_tap_channel2_net``
+   * - ``spare_39``
+     - 207.8, 130.6
+     - ``clknet_leaf_3_clock_tap_channel3_net``
+   * - ``spare_40``
+     - 31.5, 145.9
+     - ``clknet_leaf_71_clock_tap_channel0_net``
+   * - ``spare_41``
+     - 90.6, 147.5
+     - ``clknet_leaf_48_clock_tap_channel1_net``
+   * - ``spare_42``
+     - 149.6, 145.7
+     - ``clknet_leaf_62_clock_tap_channel2_net``

@@ -87,6 +87,38 @@ remove_fillers
 # The router's own netlist update, from its hook, keeps every cell that still serves.
 step_hook eco1_update
 
+# PORT BUFFERS
+# The update connects new gates straight to an input port's net. They move behind the release's
+# buffer on that port, so every port keeps its buffer between the pin and the logic.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set buffer ""
+    set moved {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $release [$inst getName]]} {
+            lappend moved $iterm
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set buffer $inst
+        }
+    }
+    if {[llength $moved] == 0} {
+        continue
+    }
+    if {$buffer eq ""} {
+        error "input [$bterm getName] feeds new cells and has no release buffer"
+    }
+    set buffered [[$buffer findITerm Y] getNet]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    puts "ECO: [llength $moved] new pins of [$bterm getName] moved behind [$buffer getName]"
+}
+
 # CLOCKS OF NEW REGISTERS
 # A new register hangs on the leaf net of the nearest release register with the same clock source,
 # not on the source net that the update connected it to.
