@@ -304,7 +304,8 @@ count reads 1 for one such pulse at c3), and one sampled at c2 or earlier is wip
 - bit 3 is set while overrun-clear is pending in the ring, while a command with bit 1 is taken or requested, and from
   the acknowledge of such a command until the second status copy after it. The first status copy after the acknowledge
   may have been taken in the core before the command arrived, and the second was taken after it. Once bit 3 reads 0,
-  a read of ``OVERRUN_COUNT`` shows the count after the clear.
+  a read of ``OVERRUN_COUNT`` shows the count after the clear. A ring reset clears bit 3 and the shadows together,
+  so after one the count reads 0 until the next status copy, whether or not the command was delivered.
 
 The count then reads 0, or the number of pulses ignored since the clear, up to 255.
 
@@ -335,7 +336,8 @@ copy of garbage for a configuration register and briefly run with it.
        which the reset takes effect at the ports. So a command is dropped when the reset takes effect at edge n + 1
        or earlier (see `Commands`_), including one that the copier has taken at n + 1 and only loaded. When the reset
        takes effect at n + 2 or later, the request has risen at or before that edge and the command completes, because
-       the core delivers it at c3, before the copier could load a new item. The counters keep counting, and the
+       the core delivers it at c3, before the copier could load a new item. The request is then high for one
+       ``ring_clk`` cycle only, which the core sees because its clock is more than three times as fast. The counters keep counting, and the
        shadows read 0 until the next status copy.
    * - both
      - everything above.

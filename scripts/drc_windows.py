@@ -5,6 +5,7 @@ Each window file holds the shapes that touch its window and its halo. Prints one
 draw read, and exits 1 if any is left or a file cannot be placed.
 """
 import glob
+import multiprocessing
 import os
 import sys
 
@@ -45,7 +46,8 @@ def main():
             print(f"{folder}: no window files")
             status = 1
             continue
-        windows = {window_of(path) for path in files}
+        with multiprocessing.Pool(8) as pool:
+            windows = set(pool.map(window_of, files))
         new = windows - union
         union |= windows
         print(f"{folder}: {len(files)} files, {len(windows)} windows, {len(new)} not read before, union {len(union)}")
