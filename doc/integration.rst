@@ -449,7 +449,8 @@ Spare cells
 
 Each cluster ``spare_NN`` holds ``spare_NN_inv_0`` and ``_1`` (``INVx2``), ``_nand2_0`` and ``_1`` (``NAND2x1``),
 ``_nor2_0`` and ``_1`` (``NOR2x1``), ``_aoi21_0``, ``_aoi22_0``, ``_oai21_0``, ``_oai22_0``, ``_mux_0``
-(``AO22x1``), ``_xor2_0`` and ``_flop_0`` and ``_1`` (``DFFHQNx1``), all R cells but the L flip-flops, and
+(``AO22x1``), ``_xor2_0`` and ``_flop_0`` and ``_1`` (``DFFHQNx1``), R cells apart from the flip-flops, which
+are L, and
 ``spare_NN_tie`` (``TIELOx1``), whose net ``spare_NN_tie_lo`` ties every input and each flip-flop's D. Outputs are
 open. The flip-flops are clocked from the leaf net named below, which a later metal-only fix can keep. The place is
 where the cluster was seeded; its cells lie on the nearest free sites clear of the release wiring, within 12 um. The

@@ -116,3 +116,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r10 (ECO 1 layout)
+     - e451eba
+     - ECO stage on the release 1.0 database; sign-off logic, timing, layout, gatesim and lvs, own checks (pass)
+     - +47.4
+     - 0
+     - +4.6 (FF)
+     - 0 (changed nets only)
+     - 
+     - 8,726
