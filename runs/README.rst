@@ -125,3 +125,21 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 0 (changed nets only)
      - 
      - 8,726
+   * - r11 (DRC windows of 1.1)
+     - 2ebc0d4
+     - sign-off, drc only, eight seeds besides the default draw (PASS in each); 220 of 384 windows read
+     - 
+     - 
+     - 
+     - 
+     - 0 (220 windows)
+     - 8,726
+   * - r12 (release 1.1)
+     - 2ebc0d4
+     - whole sign-off of release 1.0 and of the ECO from a fresh clone (SIGNOFF PASS, both)
+     - +47.4
+     - 0
+     - +4.6 (FF)
+     - 
+     - 0 (sampled)
+     - 8,726

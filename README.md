@@ -7,47 +7,61 @@ touches, and at each frame pulse decays the grid and streams it out over a 256-b
 8-bit register ring at 100 MHz carries configuration and status. The block is hardened flat on ASAP7 at 1,066 MHz
 (938 ps) for a 15-year aging grade, with eight 256 x 128 grid banks and two 128 x 64 FIFO macros.
 
-![routed layout](runs/images/r08_routed.png)
+![routed layout](runs/images/r12_eco1_routed.png)
 
-The picture is the routed design of release 1.0 (run r08, commit 08d8e0f): banks in pairs along the north edge with
+The picture is the routed design of release 1.1 (run r12, commit 2ebc0d4), which keeps release 1.0's floorplan and
+every release cell in place: banks in pairs along the north edge with
 their lanes and output registers in the channels between them, FIFO macros by the west pins, setup, walker and
 coverage array in the south band. Pink is M6/M7, which carries the grid data up to the north pins and the clock trunk.
 
 ## Status
 
+Release 1.1 is the first change after release 1.0: `OVERRUN_COUNT` holds at 255 instead of wrapping, `CONTROL` bit 1
+clears it, `STATUS` bit 3 shows the clear pending, and 645 spare cells are added. It is built as a functional ECO on
+the routed database of release 1.0, whose RTL, flow scripts and database stay as they are, so `make` still rebuilds
+release 1.0. The change is a patch in `eco/` that make applies to a copy of the sources; the ECO stage and its
+sign-off configuration `signoff/ogm_mapper_eco1.toml` (`ogm_mapper-eco1`) are described in the specification (ECO 1)
+and the integration notes (Release 1.1).
+
+Release 1.1 is commit 2ebc0d4. From a fresh clone with an empty build folder, `make signoff` rebuilt release 1.0 and
+the ECO, ran our own checks on both layouts and the whole sign-off run of each configuration (run r12, 95 min). Both
+ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no
+release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
+result: RELEASE_LINE. The ECO layout's clock report matches release 1.0's (insertion within 2 ps, the clock wire
+above the leaf buffers unchanged; run r10), and hold at FF is +4.6 ps in both modes. One item stays open in
+`signoff/pending`: DRC has read 220 of the die's 384 windows of the ECO layout over nine draws, all clean (run r11),
+because sign-off's draws rarely or never take the windows over the bank macros (`tool:`). The figures below come from
+run r12 unless named.
+
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
-on its result. Both ended on **SIGNOFF PASS**: the first with 28 checks passed and
-five not applicable (frozen, antenna, rebuilt, levels, faults; record only wrote the figures), the release run with
-29 passed, record included. The block is signed off at release 1.0. The commits after 08d8e0f add only the
-records of that run, its figures in `runs/signoff.csv` and these notes.
+on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
+1.0 stays signed off, and `make` still rebuilds it: run r12 rebuilt its layout byte for byte and signed it off again.
+Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start reset and
+the timing model check) passed in both runs. Its DRC was clean in four draws of 77 windows (run r07).
 
-`signoff/pending` is empty. The project's own checks (`make own-checks`: clock report, cell report, scan shift,
-four-state reset, random-start reset and the timing model check) passed in the same `make signoff`.
-
-Sign-off's DRC reads a sample of 77 of the die's 384 windows. On this layout it was clean in the default draw and
-in three further draws (`--seed 1` to `3`, run r07), and the layout of r08 is byte for byte the one those draws read.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| instances (planned size) | about 48,000 | 46,255 at `LANES` = 4 | sign-off `synth_cells`, r08 |
-| triangle interval x100 | 200 or less | 200 | bench `workload`, r08 |
-| stamp interval x100 | 200 or less | 200 | bench `workload`, r08 |
-| mesh stamp interval x100 | no goal | 229 | bench `workload`, r08 |
-| setup slack at SS (aged), func / shift | 0 or better | +48.4 / +891.3 ps | sign-off, r08 |
-| hold slack at SS / FF, func and shift | 0 or better | func +14.1 / +4.6 ps, shift +11.8 / +4.6 ps | sign-off, r08 |
-| insertion delay at SS, every sink | 350 ps | 207 to 298 ps (both trees) | clock report, r08 |
-| skew at SS, every sink | 80 ps | 38.7 ps | clock report, r08 |
-| clock transition, every clock pin, corner and mode | 60 ps | 41.7 ps worst | clock report, r08 |
-| clock wire on M6/M7 above leaf buffers | 90% or more | 98.2% | clock report, r08 |
-| SLVT share | 25% or less | 5.5% | cell report, r08 |
-| hold buffers | under 10% of cell area | 3.5% | cell report, r08 |
-| static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | sign-off, r08 |
-| power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | sign-off, r08 |
-| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | sign-off, r07 and r08 |
-| outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | sign-off `goals`, r08 |
-| scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | scan run, r08 |
-| mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 |
+| target | limit | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| instances (planned size) | about 48,000 | 46,255 at `LANES` = 4 | 46,443 | sign-off `synth_cells`, r08 / r12 |
+| triangle interval x100 | 200 or less | 200 | 200 | bench `workload`, r08 / r12 |
+| stamp interval x100 | 200 or less | 200 | 200 | bench `workload`, r08 / r12 |
+| mesh stamp interval x100 | no goal | 229 | 229 | bench `workload`, r08 / r12 |
+| setup slack at SS (aged), func / shift | 0 or better | +48.4 / +891.3 ps | +47.4 / +891.3 ps | sign-off, r08 / r12 |
+| hold slack at SS / FF, func and shift | 0 or better | func +14.1 / +4.6 ps, shift +11.8 / +4.6 ps | func +14.1 / +4.6 ps, shift +10.0 / +4.6 ps | sign-off, r08 / r12 |
+| insertion delay at SS, every sink | 350 ps | 207 to 298 ps (both trees) | 207 to 298 ps (both trees) | clock report, r08 / r12 |
+| skew at SS, every sink | 80 ps | 38.7 ps | 38.8 ps | clock report, r08 / r12 |
+| clock transition, every clock pin, corner and mode | 60 ps | 41.7 ps worst | 47.7 ps worst | clock report, r08 / r12 |
+| clock wire on M6/M7 above leaf buffers | 90% or more | 98.2% | 98.2% | clock report, r08 / r12 |
+| SLVT share | 25% or less | 5.5% | 5.4% | cell report, r08 / r12 |
+| hold buffers | under 10% of cell area | 3.5% | 3.5% | cell report, r08 / r12 |
+| static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | 0.77% VDD (5.38 mV) | sign-off, r08 / r12 |
+| power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | 84.6 mW, 56.1 mW of it in the macros | sign-off, r08 / r12 |
+| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (9 draws, 220 of 384 windows) | sign-off, r07 and r08; r11 and r12 |
+| outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | unchanged | sign-off `goals`, r08 / r12 |
+| scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | the 9 chains of 1.0, clean (new registers off the chains) | scan run, r08 / r12 |
+| mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 / r12 |
+| release cells moved by the ECO | 0 | | 0 | sign-off `frozen`, r12 |
+| cells added by the ECO | twice the estimate of 705, 1,410 | | 730 (645 spare) | sign-off `frozen`, r12 |
 
 Every timing figure that involves a macro rests on its typical-only view with the 10% derate, so it is an estimate,
 and so is the macros' share of power and IR drop. Sign-off's report excerpts, our own reports and the aged timing
@@ -57,7 +71,8 @@ reports are in `runs/excerpts/`. The run records are in `runs/`.
 
 RTL is frozen as of commit 503e9ac, with `LANES` = 4 and the outline above (238.14 x 158.76 um, die area 37,807 um2,
 from the floorplan of run r02), which the limits now hold as a goal. Since then the RTL changed once, for review
-finding R3-2 (assertions wait for the reset, in simulation-only code); the synthesized netlist is unchanged.
+finding R3-2 (assertions wait for the reset, in simulation-only code); the synthesized netlist is unchanged. Release
+1.1 leaves `rtl/` as it is: its RTL change is the patch `eco/eco1.patch`, applied to a copy at build time.
 
 ## Layout of the repository
 
@@ -71,6 +86,8 @@ finding R3-2 (assertions wait for the reset, in simulation-only code); the synth
 | `murphi/` | models of the replay rules (`make model`) |
 | `constraints/` | SDC by mode and the grade change |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and final scripts, one a stage |
+| `eco/` | ECO 1 of release 1.1: the patch of RTL, bench and model, and the scripts of the ECO stage |
+| `tests/mutants/` | patches of single mutants for the lockstep runs |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools (see `tools/README.rst`) |
@@ -93,25 +110,37 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 check of the placed netlist against the RTL, `signoff run --early` on the placed design in both modes, the floorplan
 check and its failing case, and the bench on the `LANES` = 8 top.
 
-It also runs the bench top that counts the FIFO macros' accesses (`make sim-macros`) and the check that no file
-outside `tools/` names the four tools.
+It also runs the bench top that counts the FIFO macros' accesses (`make sim-macros`), the check that no file
+outside `tools/` names the four tools, and sign-off's lock, design, bench, coverage and mutant checks on the patched
+copy of release 1.1 (`make eco1-function-checks`).
 
 Other targets: `make synth`, `make pnr`, `make pnr-final`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF,
 scan-inserted netlist, SPEF, SDC per mode and corner, STIL scan chains and the clock report in `build/views`),
 `make timing-reports` (setup and hold at SS with aging and hold at FF, both modes), `make model-check`,
-`make own-checks` and `make own-checks-fails`, `make signoff` (every stage, the views, our own checks and the whole
-sign-off run, which records its figures in `runs/signoff.csv`), `make model`, `make model-faults`, `make early`,
-`make sim-lanes8`. The chip team's notes are in `doc/integration.rst`.
+`make own-checks` and `make own-checks-fails`, `make signoff` (every stage of release 1.0 and of the ECO, the views,
+our own checks and the whole sign-off run of each, which record their figures in `runs/signoff.csv`), `make model`,
+`make model-faults`, `make early`, `make sim-lanes8`, `make mutant-lockstep` and `make mutant-lockstep-fails` (a
+sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the patched copy in `build/eco1/src`),
+`make eco1-synth`, `make eco1-layout`, `make eco1-gds`, `make eco1-views` (its views in `build/eco1/views`),
+`make eco1-own-checks` and `make eco1-function-checks` (in CI). The chip team's notes are in `doc/integration.rst`.
 
 ## Known weaknesses
 
 - Two mutants survive sign-off's bench (28 of 30 caught). The FIFO macro held enabled in idle cycles is caught by our
   own top `ogm_tb_macros`, which sign-off does not run because its bench may not reach inside the design. The
-  walker's step without its last-row term is, by our reasoning and a lockstep run, equivalent at the ports and the
-  macro pins (design review R3-1).
+  walker's step without its last-row term is, by our reasoning and a lockstep run (`make mutant-lockstep`, run r09:
+  18 runs, no difference), equivalent at the ports and the macro pins (design review R3-1). Release 1.1's patched
+  copy keeps the same two survivors and no other.
 - The FakeRAM macros are streamed as empty cells in the GDS, since the kit has no layout for them. Sign-off checks
   the block's wires against their LEF pins but nothing inside them, and LVS traces to their pins only.
-- DRC rests on four draws of 77 windows each, not on the whole die.
+- DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07). Release 1.1 rests
+  on nine draws that read 220 windows (run r11); sign-off's draws rarely or never take the windows over the bank
+  macros, 138 of which no listed draw reached. This stands open in `signoff/pending` (`drc_windows`, `tool:`), with
+  the router's whole-die marker check standing in.
+- The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
+  access. The spare cells' function is not simulated.
+- Delivery of a command whose request rises at the edge at which a ring reset takes effect rests on `core_clk` being
+  more than three times as fast as `ring_clk` (interface, Resets).
 - The timing model's clock-to-output arcs are nominal, so the chip must derate the instance. The model check's late
   ring outputs read up to 8.2 ps short of the layout against a 10 ps margin (integration notes, Model check).
 - The scan chains' STIL file has not been read by a test-generation tool, and the scan shift run is at zero delay and
