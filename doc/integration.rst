@@ -38,6 +38,10 @@ written from the same routed database and the same parasitics.
      - the scan chains for test generation (STIL ``ScanStructures``)
    * - ``ogm_mapper_clock_report.txt``
      - the clock report of the final layout, as ``make clock-report`` writes it
+   * - ``ogm_mapper_timing_func_SS.rpt``, ``ogm_mapper_timing_func_FF.rpt``, ``ogm_mapper_timing_shift_SS.rpt``,
+       ``ogm_mapper_timing_shift_FF.rpt``
+     - the aged timing reports of each mode: setup and hold at SS with the aging derates, hold at FF, as
+       ``make timing-reports`` writes them
 
 The folder ``work/`` beside them holds the logs and the timing reports of the sessions that wrote the views. It is
 not part of the hand-off.
