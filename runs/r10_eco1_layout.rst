@@ -33,7 +33,7 @@ The sign-off run of the ECO layout before the last fix (``--only logic,timing,la
 ``electrical`` and the bench goals, which that run did not measure. After the fix, ``electrical`` and ``slack``
 passed, and ``gatesim`` and ``lvs`` ran on the final layout. ``frozen`` passed with 0 cells moved and 0 resized, 8
 removed and 730 added (80 of the update, 5 repair buffers, 645 spare cells), and 248 nets rerouted by its count (the
-stage's own list in ``build/eco1/pnr/eco1_edit.txt`` has 244; sign-off also counts nets whose routing changed shape
+stage's own list, ``build/eco1/pnr/eco1_edit.txt`` and the excerpt ``r10_rerouted_nets.txt``, has 244; sign-off also counts nets whose routing changed shape
 when a pin moved to a new net). The whole runs of record are those of release 1.1 (run r12).
 
 .. list-table::
