@@ -12,7 +12,7 @@ runs r06 and r08; the ECO layout that of runs r10 and r11).
    SIGNOFF PASS ogm_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ogm_mapper-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/ogm_mapper_eco1.toml --release`` then ran on the result (RELEASE_LINE).
+``signoff run signoff/ogm_mapper_eco1.toml --release`` then ran on the result and ended on SIGNOFF PASS, 30 checks passed with the record, in 2,148 s.
 
 Excerpts: ``r12_signoff.txt`` and ``r12_signoff_eco1.txt`` (sign-off), ``r12_own_checks_eco1.txt`` (own checks of
 the ECO layout), ``r12_clock_report.txt``, ``r12_timing_{func,shift}_{SS,FF}.txt`` (aged timing reports of the ECO
@@ -38,7 +38,7 @@ layout, worst setup and hold of each mode at SS and worst hold at FF), ``r12_rel
      - +14.1 / +4.6 ps
    * - hold slack, shift SS / FF
      - +11.8 / +4.6 ps
-     - +10.0 / +4.6 ps
+     - +10.2 / +4.6 ps
    * - IR drop
      - 0.77% (5.38 mV)
      - 0.77% (5.38 mV)

@@ -27,7 +27,7 @@ Release 1.1 is commit 2ebc0d4. From a fresh clone with an empty build folder, `m
 the ECO, ran our own checks on both layouts and the whole sign-off run of each configuration (run r12, 95 min). Both
 ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no
 release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
-result: RELEASE_LINE. The ECO layout's clock report matches release 1.0's (insertion within 2 ps, the clock wire
+result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's clock report matches release 1.0's (insertion within 2 ps, the clock wire
 above the leaf buffers unchanged; run r10), and hold at FF is +4.6 ps in both modes. One item stays open in
 `signoff/pending`: DRC has read 220 of the die's 384 windows of the ECO layout over nine draws, all clean (run r11),
 because sign-off's draws rarely or never take the windows over the bank macros (`tool:`). The figures below come from
@@ -47,7 +47,7 @@ the timing model check) passed in both runs. Its DRC was clean in four draws of 
 | stamp interval x100 | 200 or less | 200 | 200 | bench `workload`, r08 / r12 |
 | mesh stamp interval x100 | no goal | 229 | 229 | bench `workload`, r08 / r12 |
 | setup slack at SS (aged), func / shift | 0 or better | +48.4 / +891.3 ps | +47.4 / +891.3 ps | sign-off, r08 / r12 |
-| hold slack at SS / FF, func and shift | 0 or better | func +14.1 / +4.6 ps, shift +11.8 / +4.6 ps | func +14.1 / +4.6 ps, shift +10.0 / +4.6 ps | sign-off, r08 / r12 |
+| hold slack at SS / FF, func and shift | 0 or better | func +14.1 / +4.6 ps, shift +11.8 / +4.6 ps | func +14.1 / +4.6 ps, shift +10.2 / +4.6 ps | sign-off, r08 / r12 |
 | insertion delay at SS, every sink | 350 ps | 207 to 298 ps (both trees) | 207 to 298 ps (both trees) | clock report, r08 / r12 |
 | skew at SS, every sink | 80 ps | 38.7 ps | 38.8 ps | clock report, r08 / r12 |
 | clock transition, every clock pin, corner and mode | 60 ps | 41.7 ps worst | 47.7 ps worst | clock report, r08 / r12 |
