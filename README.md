@@ -148,5 +148,8 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 - Our timing reports time the layout with the router's extraction, which read func setup at SS 16 ps below
   sign-off's figure on the same layout.
 - The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`.
+- CI now also runs sign-off's function checks on the patched copy of release 1.1. In a fresh clone with an empty
+  `HOME` it passed in 1,209 s (20.2 min) at commit 2ebc0d4's content, with another run sharing the machine, just over
+  the 20-minute aim; an earlier pass under heavier load took 1,735 s.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
