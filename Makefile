@@ -57,9 +57,10 @@ sim-macros:
 	$(call sim_top,ogm_tb_macros)
 
 # FUNCTION OF THE ECO
-# Sign-off's checks on the sources of the patched copy.
+# Sign-off's checks on the sources of the patched copy. Coverage is left to the whole run of make signoff, since CI
+# with it took just over its 20-minute aim.
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
-ECO1_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+ECO1_FUNCTION_CHECKS ?= lock,design,bench,mutants
 eco1-function-checks: eco1-src
 	signoff run $(ECO1_CONFIG) --only $(ECO1_FUNCTION_CHECKS) --out build/signoff/eco1-function
 

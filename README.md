@@ -111,8 +111,8 @@ check of the placed netlist against the RTL, `signoff run --early` on the placed
 check and its failing case, and the bench on the `LANES` = 8 top.
 
 It also runs the bench top that counts the FIFO macros' accesses (`make sim-macros`), the check that no file
-outside `tools/` names the four tools, and sign-off's lock, design, bench, coverage and mutant checks on the patched
-copy of release 1.1 (`make eco1-function-checks`).
+outside `tools/` names the four tools, and sign-off's lock, design, bench and mutant checks on the patched copy of
+release 1.1 (`make eco1-function-checks`).
 
 Other targets: `make synth`, `make pnr`, `make pnr-final`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF,
 scan-inserted netlist, SPEF, SDC per mode and corner, STIL scan chains and the clock report in `build/views`),
@@ -148,8 +148,8 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 - Our timing reports time the layout with the router's extraction, which read func setup at SS 16 ps below
   sign-off's figure on the same layout.
 - The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`.
-- CI now also runs sign-off's function checks on the patched copy of release 1.1. In a fresh clone with an empty
-  `HOME` it passed in 1,209 s (20.2 min) at commit 2ebc0d4's content, with another run sharing the machine, just over
-  the 20-minute aim; an earlier pass under heavier load took 1,735 s.
+- CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
+  as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
+  20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines).
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
