@@ -150,6 +150,7 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 - The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`.
 - CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
   as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
-  20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines).
+  20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
+  passed in 1,172 s (19.5 min) at commit fe00bd3.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
