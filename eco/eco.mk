@@ -94,3 +94,27 @@ eco1-views: eco1-gds
 
 eco1-own-checks: eco1-gds
 	$(MAKE) $(ECO1_GIVEN) own-checks
+
+# DRC OF THE WINDOWS THAT SIGN-OFF'S DRAWS LEFT UNREAD
+# Sign-off's drc check reads a draw of 77 of the die's 384 windows, and its draws rarely take the
+# windows over the bank macros. Run r13 lists the windows that its full drc runs on this layout
+# read, and the rules whose markers those runs left unjudged as a stock block's. This check, which
+# stands in for the rest, runs the platform's deck on a clip of each unread window and allows no
+# marker in any other rule.
+ECO1_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+ECO1_DRC_READ = runs/r13_drc_windows.txt
+ECO1_DRC_STOCK = runs/r13_drc_stock_rules.txt
+DRC_JOBS ?= 8
+
+.PHONY: eco1-drc-clips eco1-drc-clips-fails
+
+eco1-drc-clips: eco1-gds
+	$(PYTHON_EXE) scripts/drc_clips.py $(ECO1_PNR)/6_final.gds $(ECO1_DRC_DECK) $(ECO1_DRC_STOCK) \
+		$(ECO1_DIR)/drc_clips $(ECO1_DRC_READ) --jobs $(DRC_JOBS)
+
+# A bar of 10 nm on M3 in the centre of one window must be judged (M3.W.1), and fail the check.
+eco1-drc-clips-fails: eco1-gds
+	status=0; $(PYTHON_EXE) scripts/drc_clips.py $(ECO1_PNR)/6_final.gds $(ECO1_DRC_DECK) $(ECO1_DRC_STOCK) \
+		$(ECO1_DIR)/drc_clips_fails all --inject 14,4 --jobs 1 > /dev/null || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the check ended with status $$status on a layout with a 10 nm bar"; exit 1; fi
+	grep -E '^M3\.W\.1 +JUDGED +1$$' $(ECO1_DIR)/drc_clips_fails/summary.txt
