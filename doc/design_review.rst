@@ -215,7 +215,10 @@ the failing case, its severity, what we changed (or why nothing), and the test o
      - medium
      - On the release 1.1 layout the drc check runs under as many seeds as it takes, each with its own ``--out``, until
        every window has been read once. ``scripts/drc_windows.py`` finds each draw's windows from its window files.
-     - Run r11.
+       Sign-off's draws rarely or never take the windows over the bank macros, so the draws fall short, and this stays
+       open in ``signoff/pending``. For the windows that no draw read, ``make eco1-drc-clips`` runs the platform's
+       deck on a flat clip of each, counting as sign-off's check does in the windows that both read.
+     - Runs r11 and r13; ``make eco1-drc-clips-fails`` fails on a 10 nm bar on M3.
    * - R4-2
      - The aged timing reports were not among the views, so ``make signoff`` did not build them, and each excerpt
        showed a single path.

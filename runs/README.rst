@@ -127,7 +127,8 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 8,726
    * - r11 (DRC windows of 1.1)
      - 2ebc0d4
-     - sign-off, drc only, eight seeds besides the default draw (PASS in each); 220 of 384 windows read
+     - sign-off, drc only, eight seeds besides the default draw (PASS in each); 220 of 384 windows read (212 as run
+       r13 counts them)
      - 
      - 
      - 
@@ -142,4 +143,14 @@ cell area without macros, in um2. Each run has a record beside this file.
      - +4.6 (FF)
      - 
      - 0 (sampled)
+     - 8,726
+   * - r13 (DRC windows of 1.1, second round)
+     - 2ebc0d4
+     - sign-off, drc only, thirteen more seeds (PASS in each): 254 of 384 windows read by 22 draws; own clip check
+       of all 384 windows
+     - 
+     - 
+     - 
+     - 
+     - 0 (254 windows); clips 0
      - 8,726

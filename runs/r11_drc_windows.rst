@@ -107,3 +107,7 @@ Full coverage is not reached, and ``signoff/pending`` lists it under ``drc_windo
 router's marker check over the whole die, which the ECO's final stage requires (0 markers, run r10), stands in for the
 windows that were not read. It checks the technology LEF's rules, not the layout deck, so it does not replace it.
 Release 1.0 rested on four draws (163 windows, run r07).
+
+Run r13 found that the centre rule used above may place some window files wrongly: twenty files of the 22 draws of
+runs r11 and r13 fit no window closely, sixteen of them two neighbouring windows nearly equally. Counted by the
+stricter rule of run r13, the nine draws above read 212 windows, not 220.

@@ -59,4 +59,5 @@ Our own checks passed on both layouts: clock report, cell report, scan shift, fo
 random-start reset and the timing model check.
 
 Not covered: DRC reads 220 of the 384 windows of the ECO layout over nine draws (run r11), which stays open in
-``signoff/pending``.
+``signoff/pending``. Run r13 later took this to 254 windows over 22 draws, counted by a stricter rule, and ran our
+own clip check on every window.

@@ -29,9 +29,12 @@ ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1`
 release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
 result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's clock report matches release 1.0's (insertion within 2 ps, the clock wire
 above the leaf buffers unchanged; run r10), and hold at FF is +4.6 ps in both modes. One item stays open in
-`signoff/pending`: DRC has read 220 of the die's 384 windows of the ECO layout over nine draws, all clean (run r11),
-because sign-off's draws rarely or never take the windows over the bank macros (`tool:`). The figures below come from
-run r12 unless named.
+`signoff/pending` (`drc_windows`, `tool:`): review finding R4-1 asks that sign-off's DRC read every one of the die's
+384 windows of the ECO layout, and its draws rarely or never take the windows over the bank macros. Over 22 draws
+(runs r11 and r13) it read 254 windows, all clean. Our own clip check (`make eco1-drc-clips`) ran the platform's DRC
+deck on flat clips of all 384 windows and of the 130 unread ones, with no marker beyond the rules that sign-off counts
+as a stock block's (run r13); it is not sign-off. So release 1.1 is not signed off on that finding, while release 1.0
+stays signed off. The figures below come from run r12 unless named.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
@@ -56,7 +59,7 @@ the timing model check) passed in both runs. Its DRC was clean in four draws of 
 | hold buffers | under 10% of cell area | 3.5% | 3.5% | cell report, r08 / r12 |
 | static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | 0.77% VDD (5.38 mV) | sign-off, r08 / r12 |
 | power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | 84.6 mW, 56.1 mW of it in the macros | sign-off, r08 / r12 |
-| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (9 draws, 220 of 384 windows) | sign-off, r07 and r08; r11 and r12 |
+| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (22 draws, 254 of 384 windows); own clip check of all 384: 0 | sign-off, r07 and r08; r11, r12 and r13 |
 | outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | unchanged | sign-off `goals`, r08 / r12 |
 | scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | the 9 chains of 1.0, clean (new registers off the chains) | scan run, r08 / r12 |
 | mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 / r12 |
@@ -122,7 +125,10 @@ our own checks and the whole sign-off run of each, which record their figures in
 `make model-faults`, `make early`, `make sim-lanes8`, `make mutant-lockstep` and `make mutant-lockstep-fails` (a
 sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the patched copy in `build/eco1/src`),
 `make eco1-synth`, `make eco1-layout`, `make eco1-gds`, `make eco1-views` (its views in `build/eco1/views`),
-`make eco1-own-checks` and `make eco1-function-checks` (in CI). The chip team's notes are in `doc/integration.rst`.
+`make eco1-own-checks`, `make eco1-function-checks` (in CI), and `make eco1-drc-clips` with
+`make eco1-drc-clips-fails` (the platform's DRC deck on flat clips of the windows that sign-off's draws did not read,
+listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`). The chip team's notes are in
+`doc/integration.rst`.
 
 ## Known weaknesses
 
@@ -133,10 +139,15 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
   copy keeps the same two survivors and no other.
 - The FakeRAM macros are streamed as empty cells in the GDS, since the kit has no layout for them. Sign-off checks
   the block's wires against their LEF pins but nothing inside them, and LVS traces to their pins only.
-- DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07). Release 1.1 rests
-  on nine draws that read 220 windows (run r11); sign-off's draws rarely or never take the windows over the bank
-  macros, 138 of which no listed draw reached. This stands open in `signoff/pending` (`drc_windows`, `tool:`), with
-  the router's whole-die marker check standing in.
+- Sign-off's DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07, the same
+  when counted again by the stricter rule of run r13). For release 1.1, 22 draws read 254 windows (runs r11 and
+  r13); the draws rarely or never take the windows over the bank macros. This stands open in `signoff/pending` (`drc_windows`,
+  `tool:`). Our clip check stands in for the other 130: it runs the same deck on flat clips and counted as sign-off
+  did in the windows that both read, apart from markers of long upper-layer wires and vias in stock rules, which the
+  cut of a clip moves. It cannot judge the latch-up rule ACTIVE.LUP.1, whose 30 um reach exceeds the clip's 1 um
+  margin, and no check of ours measures it.
+- The block's worst internal hold slack at FF is +4.6 ps in both modes. A chip that times the block flat may read
+  it a few picoseconds worse than the block alone reads it (integration notes, Timing model).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
   access. The spare cells' function is not simulated.
 - Delivery of a command whose request rises at the edge at which a ring reset takes effect rests on `core_clk` being
