@@ -60,6 +60,18 @@ the chip reads them as written. The clock-to-output arcs are nominal delays. The
 to the block's instance as to any other cell, as the derate lines in the SDC views do. Its clock-to-output times then
 agree with the layout's within the margin of the model check below.
 
+Each corner's model and constraints are written in a session of their own, with that corner's libraries alone loaded
+(``flow/views.tcl``). With both corners loaded, the fast model would take the slow corner's clock-to-output times,
+which hides hold misses at the chip. The model check below compares each corner's model with the layout timed at that
+corner alone.
+
+The block's worst internal hold slack at FF is +4.6 ps in both modes, with the 10 ps hold uncertainty of the
+specification already taken (runs r08 and r12); the worst path runs on a scan input between two registers of the
+output stage. The model holds no internal path, so a chip that times the block through its model does not see it.
+Timed flat, with the block's netlist and SPEF inside the chip's, a block's internal hold has been seen to read a few
+picoseconds worse than when the block is timed alone, so a flat check at the chip should confirm these paths. We have
+not run such a check, since there is no chip here.
+
 The model leaves out every exception that ends at a clock or passes a pin. These are the one-period bounds on the
 crossings between ``core_clk`` and ``ring_clk``, the hold exclusions between the two clocks, and the bound on the
 reset inputs. The crossings lie inside the block and are signed off there. At the chip, the reset pins must be held
