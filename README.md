@@ -27,13 +27,14 @@ Release 1.1 is commit 2ebc0d4. From a fresh clone with an empty build folder, `m
 the ECO, ran our own checks on both layouts and the whole sign-off run of each configuration (run r12, 95 min). Both
 ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no
 release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
-result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's clock report matches release 1.0's (insertion within 2 ps, the clock wire
-above the leaf buffers unchanged; run r10), and hold at FF is +4.6 ps in both modes. One item stays open in
+result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's
+clock report matches release 1.0's (insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10),
+and hold at FF is +4.6 ps in both modes. One item stays open in
 `signoff/pending` (`drc_windows`, `tool:`): review finding R4-1 asks that sign-off's DRC read every one of the die's
 384 windows of the ECO layout, and its draws rarely or never take the windows over the bank macros. Over 22 draws
 (runs r11 and r13) it read 254 windows, all clean. Our own clip check (`make eco1-drc-clips`) ran the platform's DRC
 deck on flat clips of all 384 windows and of the 130 unread ones, with no marker beyond the rules that sign-off counts
-as a stock block's (run r13); it is not sign-off. So release 1.1 is not signed off on that finding, while release 1.0
+as a stock block's, the latch-up rule aside, which a clip cannot judge (run r13); it is not sign-off. So release 1.1 is not signed off on that finding, while release 1.0
 stays signed off. The figures below come from run r12 unless named.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
@@ -162,6 +163,6 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`).
 - CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
   as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
   20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
-  passed in 1,172 s (19.5 min) at commit fe00bd3.
+  passed in 1,172 s (19.5 min) at commit fe00bd3, and in 1,171 s at commit 8b6808b.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
