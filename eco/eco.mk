@@ -118,3 +118,12 @@ eco1-drc-clips-fails: eco1-gds
 		$(ECO1_DIR)/drc_clips_fails all --inject 14,4 --jobs 1 > /dev/null || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the check ended with status $$status on a layout with a 10 nm bar"; exit 1; fi
 	grep -E '^M3\.W\.1 +JUDGED +1$$' $(ECO1_DIR)/drc_clips_fails/summary.txt
+
+# The latch-up distance on the whole ECO layout (scripts/checks.mk).
+.PHONY: eco1-latchup eco1-latchup-fails
+
+eco1-latchup: eco1-gds
+	$(MAKE) $(ECO1_GIVEN) latchup
+
+eco1-latchup-fails: eco1-gds
+	$(MAKE) $(ECO1_GIVEN) latchup-fails

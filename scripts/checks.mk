@@ -259,3 +259,22 @@ model-check-fails: $(MODEL_DIR)/SS/layout.txt $(PNR_VIEWS)/$(PNR_TOP)_SS.lib $(P
 		echo "model check passed a setup arc 25 ps late"; exit 1; fi
 	cat $(MODEL_DIR)/fails/table.txt
 	grep -q "^SS  *tri_tvalid .* setup .*FAIL$$" $(MODEL_DIR)/fails/table.txt
+
+# LATCH-UP DISTANCE
+# The platform deck's latch-up rule reaches 30 um, beyond the margin of a DRC window or clip, so
+# this measures it on the whole GDS, flat. It is not part of own-checks, which releases 1.0 and
+# 1.1 were signed off with.
+.PHONY: latchup latchup-fails
+
+latchup: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/latchup_check.py $< $(CHECKS_DIR)/latchup.txt
+
+# With the taps of a 70 um band removed, the transistors in its middle must be out of reach.
+latchup-fails: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(CHECKS_DIR)
+	status=0; $(PYTHON_EXE) scripts/latchup_check.py $< $(CHECKS_DIR)/latchup_fails.txt \
+		--remove-taps TAPCELL_ASAP7_75t_R 100 170 > /dev/null || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the check ended with status $$status with taps removed"; exit 1; fi
+	grep -E "^NMOS active out of reach of a p-tap: [1-9][0-9]* pieces$$" $(CHECKS_DIR)/latchup_fails.txt
+	grep -E "^PMOS active out of reach of an n-tap in its well: [1-9][0-9]* pieces$$" $(CHECKS_DIR)/latchup_fails.txt
