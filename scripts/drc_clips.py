@@ -7,8 +7,8 @@ a margin of HALO um on every side and flattened, and the deck runs on the clip. 
 box touches the window itself and stays clear of the cut. Markers that lie in the margin alone, or reach the cut, come
 from the cut and are dropped. A rule whose reach exceeds the margin cannot be judged on a clip: the latch-up distance
 of ACTIVE.LUP.1 (30 um) marks device active wherever the clip cuts it off from its taps, so that rule's markers are
-printed and not judged (REACH below). A rule counts as stock only if the stock rule file names it (see
-scripts/drc_stock_rules.py).
+printed and not judged (REACH below); scripts/latchup_check.py measures that distance on the whole GDS. A rule counts
+as stock only if the stock rule file names it (see scripts/drc_stock_rules.py).
 
 usage: drc_clips.py GDS DECK STOCK_RULES OUT_DIR WINDOWS [--jobs N] [--inject COLUMN,ROW] [--reports-only]
 
