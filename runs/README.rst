@@ -154,3 +154,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (254 windows); clips 0
      - 8,726
+   * - r14 (DRC windows of 1.1, third round)
+     - 2ebc0d4
+     - sign-off, drc only, 22 more seeds (PASS in each): 299 of 384 windows read by 44 draws; 120 more draws
+       listed; own latch-up check of both releases; the deck on the whole GDS stopped after two hours
+     - 
+     - 
+     - 
+     - 
+     - 0 (299 windows); latch-up 0
+     - 8,726

@@ -31,11 +31,13 @@ result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/
 clock report matches release 1.0's (insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10),
 and hold at FF is +4.6 ps in both modes. One item stays open in
 `signoff/pending` (`drc_windows`, `tool:`): review finding R4-1 asks that sign-off's DRC read every one of the die's
-384 windows of the ECO layout, and its draws rarely or never take the windows over the bank macros. Over 22 draws
-(runs r11 and r13) it read 254 windows, all clean. Our own clip check (`make eco1-drc-clips`) ran the platform's DRC
-deck on flat clips of all 384 windows and of the 130 unread ones, with no marker beyond the rules that sign-off counts
-as a stock block's, the latch-up rule aside, which a clip cannot judge (run r13); it is not sign-off. So release 1.1 is not signed off on that finding, while release 1.0
-stays signed off. The figures below come from run r12 unless named.
+384 windows of the ECO layout, and its draws favour windows by their standard cells, so that those over the macros
+and in rows of fill alone are taken about once in 75 draws or never (run r14). Over 44 draws (runs r11, r13 and r14) it read
+299 windows, all clean. Our own clip check (`make eco1-drc-clips`) ran the platform's DRC deck on flat clips of all 384
+windows, with no marker beyond the rules that sign-off counts as a stock block's (run r13), and our latch-up check
+(`make eco1-latchup`), which measures on the whole GDS the one rule that a clip cannot judge, found no transistor out
+of reach of its tap (run r14). Neither is sign-off. So release 1.1 is not signed off on that finding, while release
+1.0 stays signed off. The figures below come from run r12 unless named.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
@@ -60,7 +62,7 @@ the timing model check) passed in both runs. Its DRC was clean in four draws of 
 | hold buffers | under 10% of cell area | 3.5% | 3.5% | cell report, r08 / r12 |
 | static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | 0.77% VDD (5.38 mV) | sign-off, r08 / r12 |
 | power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | 84.6 mW, 56.1 mW of it in the macros | sign-off, r08 / r12 |
-| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (22 draws, 254 of 384 windows); own clip check of all 384: 0 | sign-off, r07 and r08; r11, r12 and r13 |
+| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (44 draws, 299 of 384 windows); own clip check of all 384: 0; own latch-up check: 0 | sign-off, r07 and r08; r11 to r14 |
 | outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | unchanged | sign-off `goals`, r08 / r12 |
 | scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | the 9 chains of 1.0, clean (new registers off the chains) | scan run, r08 / r12 |
 | mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 / r12 |
@@ -128,7 +130,8 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 `make eco1-synth`, `make eco1-layout`, `make eco1-gds`, `make eco1-views` (its views in `build/eco1/views`),
 `make eco1-own-checks`, `make eco1-function-checks` (in CI), and `make eco1-drc-clips` with
 `make eco1-drc-clips-fails` (the platform's DRC deck on flat clips of the windows that sign-off's draws did not read,
-listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`). The chip team's notes are in
+listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`), and `make eco1-latchup` with
+`make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0). The chip team's notes are in
 `doc/integration.rst`.
 
 ## Known weaknesses
@@ -141,12 +144,14 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`).
 - The FakeRAM macros are streamed as empty cells in the GDS, since the kit has no layout for them. Sign-off checks
   the block's wires against their LEF pins but nothing inside them, and LVS traces to their pins only.
 - Sign-off's DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07, the same
-  when counted again by the stricter rule of run r13). For release 1.1, 22 draws read 254 windows (runs r11 and
-  r13); the draws rarely or never take the windows over the bank macros. This stands open in `signoff/pending` (`drc_windows`,
-  `tool:`). Our clip check stands in for the other 130: it runs the same deck on flat clips and counted as sign-off
-  did in the windows that both read, apart from markers of long upper-layer wires and vias in stock rules, which the
-  cut of a clip moves. It cannot judge the latch-up rule ACTIVE.LUP.1, whose 30 um reach exceeds the clip's 1 um
-  margin, and no check of ours measures it.
+  when counted again by the stricter rule of run r13). For release 1.1, 44 draws read 299 windows (runs r11, r13 and
+  r14); the draws favour windows by their standard cells, and 63 of the 168 windows with no logic cell were taken by
+  none of 178 listed draws. This stands open in `signoff/pending` (`drc_windows`, `tool:`). Our clip check stands in
+  for the other 85: it runs the same deck on flat clips and counted as sign-off did in the windows that both read,
+  apart from markers of long upper-layer wires and vias in stock rules, which the cut of a clip moves. It cannot judge
+  the latch-up rule ACTIVE.LUP.1, whose 30 um reach exceeds the clip's 1 um margin; our latch-up check measures that
+  distance on the whole GDS instead, by a stricter rule of its own (run r14). A run of the deck on the whole GDS at
+  once did not finish in two hours (run r14).
 - The block's worst internal hold slack at FF is +4.6 ps in both modes. A chip that times the block flat may read
   it a few picoseconds worse than the block alone reads it (integration notes, Timing model).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
@@ -163,6 +168,7 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`).
 - CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
   as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
   20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
-  passed in 1,172 s (19.5 min) at commit fe00bd3, and in 1,171 s at commit 8b6808b.
+  passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, and in 1,287 s at commit 1021e50
+  with four sign-off DRC draws running beside it.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
