@@ -119,6 +119,19 @@ eco1-drc-clips-fails: eco1-gds
 	if [ $$status -ne 1 ]; then echo "the check ended with status $$status on a layout with a 10 nm bar"; exit 1; fi
 	grep -E '^M3\.W\.1 +JUDGED +1$$' $(ECO1_DIR)/drc_clips_fails/summary.txt
 
+# Placing sign-off's window files (scripts/drc_windows.py): a file that holds as many shapes in one
+# window as in another must be left unplaced, with status 1; a clear file must be placed.
+.PHONY: drc-windows-fails
+
+drc-windows-fails:
+	@mkdir -p $(ECO1_DIR)/drc_windows_fails
+	$(PYTHON_EXE) scripts/drc_windows_fixture.py $(ECO1_DIR)/drc_windows_fails
+	$(PYTHON_EXE) scripts/drc_windows.py --place $(ECO1_DIR)/drc_windows_fails/clear.gds | grep -F 'window (5,3)'
+	status=0; $(PYTHON_EXE) scripts/drc_windows.py --place $(ECO1_DIR)/drc_windows_fails/split.gds \
+		> $(ECO1_DIR)/drc_windows_fails/split.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the placing ended with status $$status on a split file"; exit 1; fi
+	grep -F 'not placed' $(ECO1_DIR)/drc_windows_fails/split.log
+
 # The latch-up distance on the whole ECO layout (scripts/checks.mk).
 .PHONY: eco1-latchup eco1-latchup-fails
 

@@ -1,14 +1,20 @@
 """List the DRC windows that each sign-off draw read, from the window GDS files in its run folder.
 
 Sign-off cuts the die into square windows of 10 um or a little less (24 x 16 on this die) and checks a draw of them.
-Each window file holds the shapes near its window: most lie within 0.6 um of it, and some up to about 6.5 um. A file
-is placed in the window that needs the least margin to touch all its shapes. Where that margin exceeds 7 um, or a
-second window needs nearly as little, the file is not placed and its window is not counted as read. Prints one line for each draw, the union and
-the windows that no draw read, and exits 1 if any is left.
+Each window file holds the shapes that reach into its window, whole: cells that straddle its edges, wires and rails
+that run on across the die, and in most files one more cell of the same row outside it. A file is placed in the
+window that the largest number of its shapes touch, its box widened by 0.6 um. The die-sized shape on layer 235 that
+every file holds is left out. Where fewer than 90% of the shapes touch that window, or another window is touched by
+nearly as many (fewer than 5% of the shapes between them), the file is not placed and its window is not counted as
+read.
+Prints one line for each draw, the union and the windows that no draw read, and exits 1 if any is left or if a
+folder has no window file.
 
 usage: drc_windows.py [--output FILE] RUN_FOLDER...   (--output also writes the lines to FILE, under a header)
+       drc_windows.py --place GDS...                   (prints the window of each file; exits 1 if one is not placed)
 """
 import glob
+import math
 import multiprocessing
 import os
 import sys
@@ -17,43 +23,61 @@ import klayout.db as db
 
 COLUMNS, ROWS = 24, 16
 DIE = (238.14, 158.76)
-AMBIGUOUS = 2.0
-LARGEST_MARGIN = 7.0
+GROW = 0.6
+LEAST_SHARE = 0.9
+LEAST_LEAD = 0.05
+DIE_MARKER_LAYER = 235
 
 
-def window_of(path):
-    """The window whose box, widened by the least margin, touches every shape in the file, found from the shapes'
-    smallest right and top edges and largest left and bottom edges. None if that margin exceeds LARGEST_MARGIN um, or
-    another window needs a margin less than AMBIGUOUS um wider: a file that holds only long wires on the upper layers
-    can leave its window open."""
+def _touched(low, high, size, count):
+    """The windows along one axis whose span, widened by GROW, meets the interval [low, high]."""
+    first = max(0, math.floor((low - GROW) / size) - 1)
+    last = min(count - 1, math.floor((high + GROW) / size))
+    return [k for k in range(first, last + 1) if k * size - GROW <= high and (k + 1) * size + GROW >= low]
+
+
+def votes_of(path):
+    """The number of the file's shapes that touch each window, and the number of shapes."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    right = top_edge = float("inf")
-    left = bottom = float("-inf")
+    width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
+    votes = {}
+    shapes = 0
     for index in layout.layer_indexes():
+        if layout.get_info(index).layer == DIE_MARKER_LAYER:
+            continue
         for shape in top.shapes(index).each():
             box = shape.dbbox()
-            right = min(right, box.right)
-            top_edge = min(top_edge, box.top)
-            left = max(left, box.left)
-            bottom = max(bottom, box.bottom)
-    if right == float("inf"):
+            shapes += 1
+            for column in _touched(box.left, box.right, width, COLUMNS):
+                for row in _touched(box.bottom, box.top, height, ROWS):
+                    votes[(column, row)] = votes.get((column, row), 0) + 1
+    return votes, shapes
+
+
+def window_of(path):
+    """The window that most of the file's shapes touch, or None where it is not clear (see the module's text)."""
+    votes, shapes = votes_of(path)
+    if not shapes:
         raise ValueError(f"{path}: no shapes to place the window by")
-    width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
-    margins = []
-    for column in range(COLUMNS):
-        for row in range(ROWS):
-            x0, y0, x1, y1 = column * width, row * height, (column + 1) * width, (row + 1) * height
-            margins.append((max(0.0, x0 - right, left - x1, y0 - top_edge, bottom - y1), (column, row)))
-    margins.sort()
-    if margins[0][0] > LARGEST_MARGIN or margins[1][0] - margins[0][0] < AMBIGUOUS:
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    first = ranked[0][1]
+    second = ranked[1][1] if len(ranked) > 1 else 0
+    if first < LEAST_SHARE * shapes or first - second < LEAST_LEAD * shapes:
         return None
-    return margins[0][1]
+    return ranked[0][0]
 
 
 def main():
     arguments = sys.argv[1:]
+    if arguments[:1] == ["--place"]:
+        status = 0
+        for path in arguments[1:]:
+            window = window_of(path)
+            print(f"{path}: " + (f"window ({window[0]},{window[1]})" if window else "not placed"))
+            status |= window is None
+        return int(status)
     output = None
     if arguments[:1] == ["--output"]:
         output, arguments = arguments[1], arguments[2:]
