@@ -120,7 +120,8 @@ eco1-drc-clips-fails: eco1-gds
 	grep -E '^M3\.W\.1 +JUDGED +1$$' $(ECO1_DIR)/drc_clips_fails/summary.txt
 
 # Placing sign-off's window files (scripts/drc_windows.py): a file that holds as many shapes in one
-# window as in another must be left unplaced, with status 1; a clear file must be placed.
+# window as in another must be left unplaced, with status 1; a clear file must be placed; and a draw
+# whose markers lie outside its placed window must be reported as not confirming the placing.
 .PHONY: drc-windows-fails
 
 drc-windows-fails:
@@ -131,6 +132,11 @@ drc-windows-fails:
 		> $(ECO1_DIR)/drc_windows_fails/split.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the placing ended with status $$status on a split file"; exit 1; fi
 	grep -F 'not placed' $(ECO1_DIR)/drc_windows_fails/split.log
+	status=0; $(PYTHON_EXE) scripts/drc_windows.py $(ECO1_DIR)/drc_windows_fails/run \
+		> $(ECO1_DIR)/drc_windows_fails/run.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the listing ended with status $$status on a draw of unconfirmed markers"; exit 1; fi
+	grep -F 'at least 0 in each placed window, at most 50 in another, which does not confirm' \
+		$(ECO1_DIR)/drc_windows_fails/run.log
 
 # The latch-up distance on the whole ECO layout (scripts/checks.mk).
 .PHONY: eco1-latchup eco1-latchup-fails

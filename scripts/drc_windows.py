@@ -10,6 +10,12 @@ read.
 Prints one line for each draw, the union and the windows that no draw read, and exits 1 if any is left or if a
 folder has no window file.
 
+Each line also counts the draw's markers (drc/violations.txt, by the centre of each marker's box) in the fewest-marked
+window that it placed and in the most-marked window that it did not, as a check of the placing: a window that a draw
+read holds its markers in the rules that sign-off counts as a stock block's, and another window holds only the few
+of a cell that straddles the edge of a read one. A folder without that file, a line that can't be read, or a draw
+whose placed windows hold no more markers than the most in another window makes the status 1.
+
 usage: drc_windows.py [--output FILE] RUN_FOLDER...   (--output also writes the lines to FILE, under a header)
        drc_windows.py --place GDS...                   (prints the window of each file; exits 1 if one is not placed)
 """
@@ -69,6 +75,27 @@ def window_of(path):
     return ranked[0][0]
 
 
+def marker_counts(folder):
+    """The number of the draw's markers in each window, and None; or None and what kept them from being counted."""
+    path = os.path.join(folder, "drc", "violations.txt")
+    if not os.path.exists(path):
+        return None, "no drc/violations.txt"
+    width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
+    counts = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                x0, y0, x1, y1 = (float(value) for value in fields[1:])
+            except ValueError:
+                return None, f"line {number} of drc/violations.txt can't be read"
+            window = (min(int((x0 + x1) / 2 // width), COLUMNS - 1), min(int((y0 + y1) / 2 // height), ROWS - 1))
+            counts[window] = counts.get(window, 0) + 1
+    return counts, None
+
+
 def main():
     arguments = sys.argv[1:]
     if arguments[:1] == ["--place"]:
@@ -101,8 +128,19 @@ def main():
         windows = set(w for w in placed if w is not None)
         new = windows - union
         union |= windows
+        counts, problem = marker_counts(folder)
+        if problem:
+            markers = f"; markers: {problem}"
+            status = 1
+        else:
+            fewest = min(counts.get(w, 0) for w in windows)
+            most = max([n for w, n in counts.items() if w not in windows] + [0])
+            markers = f"; markers: at least {fewest} in each placed window, at most {most} in another"
+            if fewest <= most:
+                markers += ", which does not confirm the placing"
+                status = 1
         say(f"{folder}: {len(files)} files, {len(windows)} windows, {len(new)} not read before, union {len(union)}"
-            + (f"; not placed, and not counted: {' '.join(unplaced)}" if unplaced else ""))
+            + markers + (f"; not placed, and not counted: {' '.join(unplaced)}" if unplaced else ""))
     missing = sorted(set((c, r) for c in range(COLUMNS) for r in range(ROWS)) - union)
     say(f"union {len(union)} of {COLUMNS * ROWS} windows; not read: {len(missing)}")
     if missing:
