@@ -215,13 +215,15 @@ the failing case, its severity, what we changed (or why nothing), and the test o
      - medium
      - On the release 1.1 layout the drc check runs under as many seeds as it takes, each with its own ``--out``, until
        every window has been read once. ``scripts/drc_windows.py`` finds each draw's windows from its window files.
-       Sign-off's draws favour windows by their standard cells and rarely or never take those over the macros, so the
-       draws fall short (299 of 384 windows in 44 draws), and this stays open in ``signoff/pending``. For the windows
+       Sign-off's draws favour windows by their standard cells and take a window with no cell about once in 47
+       draws, so the draws fall short so far (360 of 384 windows in 68 draws, run r15), and this stays open in
+       ``signoff/pending``. For the windows
        that no draw read, ``make eco1-drc-clips`` runs the platform's deck on a flat clip of each, counting as
        sign-off's check does in the windows that both read. The latch-up rule, which a clip cannot judge, is measured
        on the whole GDS by ``make eco1-latchup``.
-     - Runs r11, r13 and r14; ``make eco1-drc-clips-fails`` fails on a 10 nm bar on M3, and
-       ``make eco1-latchup-fails`` on a 70 um band with its taps removed.
+     - Runs r11, r13, r14 and r15; ``make eco1-drc-clips-fails`` fails on a 10 nm bar on M3,
+       ``make eco1-latchup-fails`` on a 70 um band with its taps removed, and ``make drc-windows-fails`` on a window
+       file split between two windows and on a draw whose markers lie outside its window.
    * - R4-2
      - The aged timing reports were not among the views, so ``make signoff`` did not build them, and each excerpt
        showed a single path.

@@ -164,3 +164,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (299 windows); latch-up 0
      - 8,726
+   * - r15 (DRC windows of 1.1, fourth round)
+     - 2ebc0d4
+     - window files placed by their shapes and checked by their markers: the 44 draws of r11, r13 and r14 read 326
+       windows, not 299; sign-off, drc only, 24 more seeds (PASS in each): 360 of 384 windows read by 68 draws
+     - 
+     - 
+     - 
+     - 
+     - 0 (360 windows)
+     - 8,726

@@ -257,3 +257,13 @@ listed in ``runs/r14_drc_windows.txt``, are among the 130 that our clip check re
 (``make eco1-drc-clips`` still reads run r13's list). ``signoff/pending`` keeps the row ``drc_windows`` with the
 reason ``tool:``, since sign-off's draw, not the layout, limits its coverage. The latch-up rule, which the clips could
 not judge, is now measured on the whole die by our own check, with nothing out of reach on either release.
+
+Correction (run r15)
+--------------------
+
+Run r15 found that the margin rule of ``scripts/drc_windows.py`` left unplaced the window files of windows with no
+cell, each of which holds one cell of its row outside the window, and placed three files of column 23 in column 22.
+So the windows counted above as never drawn may have been drawn and left unplaced (the listings kept no files to
+tell), the conclusion that draws cannot reach them does not stand, and the figure of 299 windows read should read
+326 (one window, (22,8), fewer and 28 more). The table above and ``runs/r14_drc_windows.txt`` keep the
+counts of the margin rule, as run at commit 802215e; run r15 counts them again.

@@ -122,7 +122,7 @@ def main():
             say(f"{folder}: no window files")
             status = 1
             continue
-        with multiprocessing.Pool(8) as pool:
+        with multiprocessing.Pool(min(14, os.cpu_count() or 1)) as pool:
             placed = pool.map(window_of, files)
         unplaced = [os.path.basename(f) for f, w in zip(files, placed) if w is None]
         windows = set(w for w in placed if w is not None)

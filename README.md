@@ -31,12 +31,13 @@ result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/
 clock report matches release 1.0's (insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10),
 and hold at FF is +4.6 ps in both modes. One item stays open in
 `signoff/pending` (`drc_windows`, `tool:`): review finding R4-1 asks that sign-off's DRC read every one of the die's
-384 windows of the ECO layout, and its draws favour windows by their standard cells, so that those over the macros
-and in rows of fill alone are taken about once in 75 draws or never (run r14). Over 44 draws (runs r11, r13 and r14) it read
-299 windows, all clean. Our own clip check (`make eco1-drc-clips`) ran the platform's DRC deck on flat clips of all 384
-windows, with no marker beyond the rules that sign-off counts as a stock block's (run r13), and our latch-up check
-(`make eco1-latchup`), which measures on the whole GDS the one rule that a clip cannot judge, found no transistor out
-of reach of its tap (run r14). Neither is sign-off. So release 1.1 is not signed off on that finding, while release
+384 windows of the ECO layout, and its draws favour windows by their standard cells, so that a window with no cell
+(over the macros and in the die's margins) is taken about once in 47 draws (run r15). Over 68 draws (runs r11, r13,
+r14 and r15) it read 360 windows, all clean, as run r15 places the draws' window files (run r14 had counted 299 by a
+rule that left the files over the macros unplaced). Our own clip check (`make eco1-drc-clips`) ran the platform's DRC
+deck on flat clips of all 384 windows, with no marker beyond the rules that sign-off counts as a stock block's (run
+r13), and our latch-up check (`make eco1-latchup`), which measures on the whole GDS the one rule that a clip cannot
+judge, found no transistor out of reach of its tap (run r14). Neither is sign-off. So release 1.1 is not signed off on that finding, while release
 1.0 stays signed off. The figures below come from run r12 unless named.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
@@ -62,7 +63,7 @@ the timing model check) passed in both runs. Its DRC was clean in four draws of 
 | hold buffers | under 10% of cell area | 3.5% | 3.5% | cell report, r08 / r12 |
 | static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | 0.77% VDD (5.38 mV) | sign-off, r08 / r12 |
 | power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | 84.6 mW, 56.1 mW of it in the macros | sign-off, r08 / r12 |
-| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (44 draws, 299 of 384 windows); own clip check of all 384: 0; own latch-up check: 0 | sign-off, r07 and r08; r11 to r14 |
+| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (68 draws, 360 of 384 windows); own clip check of all 384: 0; own latch-up check: 0 | sign-off, r07 and r08; r11 to r15 |
 | outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | unchanged | sign-off `goals`, r08 / r12 |
 | scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | the 9 chains of 1.0, clean (new registers off the chains) | scan run, r08 / r12 |
 | mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 / r12 |
@@ -131,7 +132,8 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 `make eco1-own-checks`, `make eco1-function-checks` (in CI), and `make eco1-drc-clips` with
 `make eco1-drc-clips-fails` (the platform's DRC deck on flat clips of the windows that sign-off's draws did not read,
 listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`), and `make eco1-latchup` with
-`make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0). The chip team's notes are in
+`make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0), and
+`make drc-windows-fails` (the placing of sign-off's DRC window files by `scripts/drc_windows.py`). The chip team's notes are in
 `doc/integration.rst`.
 
 ## Known weaknesses
@@ -144,10 +146,11 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`),
 - The FakeRAM macros are streamed as empty cells in the GDS, since the kit has no layout for them. Sign-off checks
   the block's wires against their LEF pins but nothing inside them, and LVS traces to their pins only.
 - Sign-off's DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07, the same
-  when counted again by the stricter rule of run r13). For release 1.1, 44 draws read 299 windows (runs r11, r13 and
-  r14); the draws favour windows by their standard cells, and 63 of the 168 windows with no logic cell were taken by
-  none of 178 listed draws. This stands open in `signoff/pending` (`drc_windows`, `tool:`). Our clip check stands in
-  for the other 85: it runs the same deck on flat clips and counted as sign-off did in the windows that both read,
+  when counted again by the rules of runs r13 and r15). For release 1.1, 68 draws read 360 windows (runs r11, r13,
+  r14 and r15); the draws favour windows by their standard cells, and take one with no cell about once in 47 draws,
+  so that reading the 24 left takes about one more full draw (55 minutes at two cores), chosen from listed draws, for each.
+  This stands open in `signoff/pending` (`drc_windows`, `tool:`). Our clip check stands in
+  for the other 24: it runs the same deck on flat clips and counted as sign-off did in the windows that both read,
   apart from markers of long upper-layer wires and vias in stock rules, which the cut of a clip moves. It cannot judge
   the latch-up rule ACTIVE.LUP.1, whose 30 um reach exceeds the clip's 1 um margin; our latch-up check measures that
   distance on the whole GDS instead, by a stricter rule of its own (run r14). A run of the deck on the whole GDS at
