@@ -215,13 +215,13 @@ the failing case, its severity, what we changed (or why nothing), and the test o
      - medium
      - On the release 1.1 layout the drc check runs under as many seeds as it takes, each with its own ``--out``, until
        every window has been read once. ``scripts/drc_windows.py`` finds each draw's windows from its window files.
-       Sign-off's draws favour windows by their standard cells and take a window with no cell about once in 47
-       draws, so the draws fall short so far (360 of 384 windows in 68 draws, run r15), and this stays open in
-       ``signoff/pending``. For the windows
-       that no draw read, ``make eco1-drc-clips`` runs the platform's deck on a flat clip of each, counting as
-       sign-off's check does in the windows that both read. The latch-up rule, which a clip cannot judge, is measured
-       on the whole GDS by ``make eco1-latchup``.
-     - Runs r11, r13, r14 and r15; ``make eco1-drc-clips-fails`` fails on a 10 nm bar on M3,
+       Sign-off's draws favour windows by their standard cells and take a window with no cell about once in
+       48 draws, so the seeds are chosen from listings of each draw's windows: 90 full draws read all 384
+       windows, each clean (run r16), and ``signoff/pending`` is empty. As extra cover,
+       ``make eco1-drc-clips`` runs the platform's deck on a flat clip of every window, counting as
+       sign-off's check does in the windows that both read, and the latch-up rule, which a clip cannot judge, is
+       measured on the whole GDS by ``make eco1-latchup``.
+     - Runs r11, r13, r14, r15 and r16; ``make eco1-drc-clips-fails`` fails on a 10 nm bar on M3,
        ``make eco1-latchup-fails`` on a 70 um band with its taps removed, and ``make drc-windows-fails`` on a window
        file split between two windows and on a draw whose markers lie outside its window.
    * - R4-2

@@ -174,3 +174,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (360 windows)
      - 8,726
+   * - r16 (DRC windows of 1.1, fifth round)
+     - 2ebc0d4
+     - sign-off, drc only, 22 more seeds chosen from 225 more listings (PASS in each): all 384 windows read by
+       90 draws; ``--release`` again with ``signoff/pending`` empty: SIGNOFF PASS (30 checks)
+     - 
+     - 
+     - 
+     - 
+     - 0 (384 windows)
+     - 8,726

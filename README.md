@@ -29,16 +29,15 @@ ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1`
 release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
 result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's
 clock report matches release 1.0's (insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10),
-and hold at FF is +4.6 ps in both modes. One item stays open in
-`signoff/pending` (`drc_windows`, `tool:`): review finding R4-1 asks that sign-off's DRC read every one of the die's
-384 windows of the ECO layout, and its draws favour windows by their standard cells, so that a window with no cell
-(over the macros and in the die's margins) is taken about once in 47 draws (run r15). Over 68 draws (runs r11, r13,
-r14 and r15) it read 360 windows, all clean, as run r15 places the draws' window files (run r14 had counted 299 by a
-rule that left the files over the macros unplaced). Our own clip check (`make eco1-drc-clips`) ran the platform's DRC
-deck on flat clips of all 384 windows, with no marker beyond the rules that sign-off counts as a stock block's (run
-r13), and our latch-up check (`make eco1-latchup`), which measures on the whole GDS the one rule that a clip cannot
-judge, found no transistor out of reach of its tap (run r14). Neither is sign-off. So release 1.1 is not signed off on that finding, while release
-1.0 stays signed off. The figures below come from run r12 unless named.
+and hold at FF is +4.6 ps in both modes. Review finding R4-1 asked that sign-off's DRC read every one of the die's
+384 windows of the ECO layout. Its draws favour windows by their standard cells, and take a window with no cell (over
+the macros, in the die's margins and in the core's empty corner) about once in 48 draws, so this took 90 full
+draws, each with its own `--seed` and `--out` (runs r11 and r13 to r16): together they read all 384 windows, each
+draw clean, as `scripts/drc_windows.py` places their window files (run r16). `signoff/pending` is now empty, and
+`signoff run signoff/ogm_mapper_eco1.toml --release` ran again on the same layout with the list empty (run r16):
+**SIGNOFF PASS** with 30 checks passed, record included, in 2,975 s (`runs/excerpts/r16_release.txt`). Release 1.1 is therefore signed off, and release 1.0 stays signed off. Our own clip check
+(`make eco1-drc-clips`, run r13) and latch-up check (`make eco1-latchup`, run r14) stay as extra cover; neither is
+sign-off. The figures below come from run r12 unless named.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
@@ -63,7 +62,7 @@ the timing model check) passed in both runs. Its DRC was clean in four draws of 
 | hold buffers | under 10% of cell area | 3.5% | 3.5% | cell report, r08 / r12 |
 | static IR drop | 2% per rail | 0.77% VDD, 0.71% VSS (5.38 mV) | 0.77% VDD (5.38 mV) | sign-off, r08 / r12 |
 | power on the workload | no limit | 84.5 mW, 56.1 mW of it in the macros | 84.6 mW, 56.1 mW of it in the macros | sign-off, r08 / r12 |
-| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (68 draws, 360 of 384 windows); own clip check of all 384: 0; own latch-up check: 0 | sign-off, r07 and r08; r11 to r15 |
+| DRC | no class beyond a stock block's | 0 judged markers (4 draws of 77 windows) | 0 judged markers (90 draws, all 384 windows); own clip check of all 384: 0; own latch-up check: 0 | sign-off, r07 and r08; r11 to r16 |
 | outline | 37,807.2 um2 at most | 238.14 x 158.76 um, 37,807 um2 | unchanged | sign-off `goals`, r08 / r12 |
 | scan chains | 9, shift clean | 9 (8 x 1,414 to 1,415, 1 x 98), clean | the 9 chains of 1.0, clean (new registers off the chains) | scan run, r08 / r12 |
 | mutants caught | 85% / 70% in control | 93.3% (28 of 30) / 100% (20 of 20) | 93.3% (28 of 30) / 100% (20 of 20) | sign-off `mutants`, r08 / r12 |
@@ -145,16 +144,12 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`),
   copy keeps the same two survivors and no other.
 - The FakeRAM macros are streamed as empty cells in the GDS, since the kit has no layout for them. Sign-off checks
   the block's wires against their LEF pins but nothing inside them, and LVS traces to their pins only.
-- Sign-off's DRC does not cover the whole die. Release 1.0 rests on four draws (163 of 384 windows, run r07, the same
-  when counted again by the rules of runs r13 and r15). For release 1.1, 68 draws read 360 windows (runs r11, r13,
-  r14 and r15); the draws favour windows by their standard cells, and take one with no cell about once in 47 draws,
-  so that reading the 24 left takes about one more full draw (55 minutes at two cores), chosen from listed draws, for each.
-  This stands open in `signoff/pending` (`drc_windows`, `tool:`). Our clip check stands in
-  for the other 24: it runs the same deck on flat clips and counted as sign-off did in the windows that both read,
-  apart from markers of long upper-layer wires and vias in stock rules, which the cut of a clip moves. It cannot judge
-  the latch-up rule ACTIVE.LUP.1, whose 30 um reach exceeds the clip's 1 um margin; our latch-up check measures that
-  distance on the whole GDS instead, by a stricter rule of its own (run r14). A run of the deck on the whole GDS at
-  once did not finish in two hours (run r14).
+- Sign-off's DRC reads 77 of the die's 384 windows in a draw. Release 1.0 rests on four draws (163 of 384 windows,
+  run r07, the same when counted again by the rules of runs r13 and r15). Release 1.1 was read in full only by
+  90 draws (runs r11 and r13 to r16), chosen from listings of about 450 seeds, since a draw takes a window with no
+  cell about once in 48 draws; a later layout needs the same again. The placing of each draw's window files is our own
+  (`scripts/drc_windows.py`), checked against the draw's markers. A run of the deck on the whole GDS at once did not
+  finish in two hours (run r14).
 - The block's worst internal hold slack at FF is +4.6 ps in both modes. A chip that times the block flat may read
   it a few picoseconds worse than the block alone reads it (integration notes, Timing model).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
