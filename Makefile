@@ -76,6 +76,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: pnr-final gds views pnr-routed-picture eco1-views
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
+	$(MAKE) eco1-spares
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
 

@@ -471,6 +471,13 @@ are L, and
 open. The flip-flops are clocked from the leaf net named below, which a later metal-only fix can keep. The place is
 where the cluster was seeded; its cells lie on the nearest free sites clear of the release wiring, within 12 um. The
 list comes from the ECO stage's log (``build/eco1/pnr/eco1_edit.log``). Clusters 00 to 03 sit in lane channels 0 to 3.
+``make eco1-spares`` (``scripts/spare_cells.py``, part of ``make signoff``) checks the routed ECO layout against this
+table and the specification: the mix of each of the 43 clusters, every cell placed within 12 um of its cluster's
+place, each tie net driven by its own tie cell alone and reaching every input and D pin of its cluster and nothing
+else, every output open, and each flip-flop's clock on the table's leaf net, which must be a leaf of the ungated
+``core_clk`` or ``ring_clk`` tree and clock the release register nearest to the cluster's place.
+``make eco1-spares-fails`` takes one NOR2 input off its tie net in a copy of the layout and names another leaf net
+for one cluster in a copy of this table, and requires the check to fail on those three pins and nothing else.
 
 .. list-table::
    :header-rows: 1

@@ -314,9 +314,9 @@ release 1.0, and the new registers and the spare flip-flops have no scan access.
 Spare cells
 ~~~~~~~~~~~
 
-We take 1% of the release's 64,393 instances (fill and taps aside), 644 cells, as 43 clusters of 15: two
-``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, ``AO22x1``,
-``XOR2x1``, two ``DFFHQNx1`` and one ``TIELOx1`` that ties every input. The kit has no multiplexer cell, so
+We take 1% of the release's 64,393 instances (fill and taps aside), 644 cells, rounded up to 43 clusters of 15
+(645 cells): two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``,
+``AO22x1``, ``XOR2x1``, two ``DFFHQNx1`` and one ``TIELOx1`` that ties every input. The kit has no multiplexer cell, so
 ``AO22x1`` with one of the cluster's inverters serves as one. The mix covers a small state change in one unit, such as
 a two-bit register with its next-state logic. Outputs are open.
 

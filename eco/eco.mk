@@ -146,3 +146,33 @@ eco1-latchup: eco1-gds
 
 eco1-latchup-fails: eco1-gds
 	$(MAKE) $(ECO1_GIVEN) latchup-fails
+
+# SPARE CELLS OF THE ECO LAYOUT
+# The clusters' mix, places, tie nets, open outputs and flip-flop clocks, against the specification
+# and the integration notes' table (scripts/spare_cells.py).
+SPARE_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_NOTES = doc/integration.rst
+
+.PHONY: eco1-spares eco1-spares-fails
+
+eco1-spares: eco1-gds
+	@mkdir -p $(ECO1_DIR)/checks
+	$(PYTHON_EXE) scripts/spare_cells.py $(ECO1_PNR)/6_final.def $(PNR_DIR)/6_final.def $(SPARE_NOTES) \
+		$(ECO1_DIR)/checks/spare_cells.txt $(SPARE_LEFS)
+
+# A copy of the layout with one input of a spare NOR2 taken off its tie net, and a copy of the notes
+# that name another leaf net for one cluster's flip-flops: the check must fail on both, and on
+# nothing else.
+eco1-spares-fails: eco1-gds
+	@mkdir -p $(ECO1_DIR)/checks/spares_fails
+	sed 's/ ( spare_05_nor2_1 B )//' $(ECO1_PNR)/6_final.def > $(ECO1_DIR)/checks/spares_fails/eco.def
+	sed '/``spare_07``/,+2 s/``clknet_leaf_[0-9]*_/``clknet_leaf_0_/' $(SPARE_NOTES) \
+		> $(ECO1_DIR)/checks/spares_fails/notes.rst
+	status=0; $(PYTHON_EXE) scripts/spare_cells.py $(ECO1_DIR)/checks/spares_fails/eco.def $(PNR_DIR)/6_final.def \
+		$(ECO1_DIR)/checks/spares_fails/notes.rst $(ECO1_DIR)/checks/spares_fails/report.txt $(SPARE_LEFS) \
+		> /dev/null || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the check ended with status $$status on a bad layout and table"; exit 1; fi
+	grep -x 'FAULT spare_05_nor2_1 B is not on spare_05_tie_lo' $(ECO1_DIR)/checks/spares_fails/report.txt
+	grep -E '^FAULT spare_07_flop_0 CLK is on \S+, the integration notes say clknet_leaf_0_' \
+		$(ECO1_DIR)/checks/spares_fails/report.txt
+	test $$(grep -c '^FAULT' $(ECO1_DIR)/checks/spares_fails/report.txt) -eq 3

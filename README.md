@@ -130,7 +130,9 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 `make eco1-synth`, `make eco1-layout`, `make eco1-gds`, `make eco1-views` (its views in `build/eco1/views`),
 `make eco1-own-checks`, `make eco1-function-checks` (in CI), and `make eco1-drc-clips` with
 `make eco1-drc-clips-fails` (the platform's DRC deck on flat clips of the windows that sign-off's draws did not read,
-listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`), and `make eco1-latchup` with
+listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`), `make eco1-spares` with
+`make eco1-spares-fails` (the spare cells' mix, places, ties, outputs and clocks against the specification and the
+integration notes), and `make eco1-latchup` with
 `make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0), and
 `make drc-windows-fails` (the placing of sign-off's DRC window files by `scripts/drc_windows.py`). The chip team's notes are in
 `doc/integration.rst`.
@@ -153,7 +155,8 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`),
 - The block's worst internal hold slack at FF is +4.6 ps in both modes. A chip that times the block flat may read
   it a few picoseconds worse than the block alone reads it (integration notes, Timing model).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
-  access. The spare cells' function is not simulated.
+  access. The spare cells are checked for their cells, places, ties, open outputs and clocks
+  (`make eco1-spares`), but not simulated.
 - Delivery of a command whose request rises at the edge at which a ring reset takes effect rests on `core_clk` being
   more than three times as fast as `ring_clk` (interface, Resets).
 - The timing model's clock-to-output arcs are nominal, so the chip must derate the instance. The model check's late
