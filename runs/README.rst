@@ -184,3 +184,14 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (384 windows)
      - 8,726
+   * - r17 (release 1.1, fresh clone, pending empty)
+     - 1e6791e
+     - ``make signoff`` from a fresh clone (both layouts byte for byte those of r12): SIGNOFF PASS for
+       ``ogm_mapper`` (28) and ``ogm_mapper-eco1`` (29); ``--release``: SIGNOFF PASS (30); spare-cell check clean
+       (a14c9db)
+     - +47.4
+     - 
+     - +4.6 (FF)
+     - 
+     - 0 (default draw)
+     - 8,726

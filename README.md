@@ -9,10 +9,10 @@ touches, and at each frame pulse decays the grid and streams it out over a 256-b
 
 ![routed layout](runs/images/r12_eco1_routed.png)
 
-The picture is the routed design of release 1.1 (run r12, commit 2ebc0d4), which keeps release 1.0's floorplan and
-every release cell in place: banks in pairs along the north edge with
-their lanes and output registers in the channels between them, FIFO macros by the west pins, setup, walker and
-coverage array in the south band. Pink is M6/M7, which carries the grid data up to the north pins and the clock trunk.
+The picture is the routed design of release 1.1 (run r12, commit 2ebc0d4; run r17 rebuilt it byte for byte), which
+keeps release 1.0's floorplan and every release cell in place: banks in pairs along the north edge with their lanes
+and output registers in the channels between them, FIFO macros by the west pins, setup, walker and coverage array in
+the south band. Pink is M6/M7, which carries the grid data up to the north pins and the clock trunk.
 
 ## Status
 
@@ -23,28 +23,32 @@ release 1.0. The change is a patch in `eco/` that make applies to a copy of the 
 sign-off configuration `signoff/ogm_mapper_eco1.toml` (`ogm_mapper-eco1`) are described in the specification (ECO 1)
 and the integration notes (Release 1.1).
 
-Release 1.1 is commit 2ebc0d4. From a fresh clone with an empty build folder, `make signoff` rebuilt release 1.0 and
-the ECO, ran our own checks on both layouts and the whole sign-off run of each configuration (run r12, 95 min). Both
-ended on **SIGNOFF PASS**: `ogm_mapper` with 28 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no
-release cell moved, 8 removed, 730 added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its
-result: **SIGNOFF PASS** with 30 checks passed, record included (`runs/excerpts/r12_release.txt`). The ECO layout's
-clock report matches release 1.0's (insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10),
-and hold at FF is +4.6 ps in both modes. Review finding R4-1 asked that sign-off's DRC read every one of the die's
-384 windows of the ECO layout. Its draws favour windows by their standard cells, and take a window with no cell (over
-the macros, in the die's margins and in the core's empty corner) about once in 48 draws, so this took 90 full
-draws, each with its own `--seed` and `--out` (runs r11 and r13 to r16): together they read all 384 windows, each
-draw clean, as `scripts/drc_windows.py` places their window files (run r16). `signoff/pending` is now empty, and
-`signoff run signoff/ogm_mapper_eco1.toml --release` ran again on the same layout with the list empty (run r16):
-**SIGNOFF PASS** with 30 checks passed, record included, in 2,975 s (`runs/excerpts/r16_release.txt`). Release 1.1 is therefore signed off, and release 1.0 stays signed off. Our own clip check
-(`make eco1-drc-clips`, run r13) and latch-up check (`make eco1-latchup`, run r14) stay as extra cover; neither is
-sign-off. The figures below come from run r12 unless named.
+Release 1.1 is commit 1e6791e, the first with `signoff/pending` empty. From a fresh clone of it with an empty build
+folder and an empty `HOME`, `make signoff` rebuilt release 1.0 and the ECO, ran our own checks on both layouts and the
+whole sign-off run of each configuration (run r17, 94 min). Both ended on **SIGNOFF PASS**: `ogm_mapper` with 28
+checks passed, `ogm_mapper-eco1` with 29 (frozen included: no release cell moved, 8 removed, 730 added).
+`signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its result: **SIGNOFF PASS** with 30 checks passed,
+record included, in 2,851 s (`runs/excerpts/r17_release.txt`). Release 1.1 is therefore signed off, and release 1.0
+stays signed off.
+
+Both layouts of run r17 are byte for byte those that commit 2ebc0d4 built first from a fresh clone (run r12, with the
+same sign-off lines and figures), on which the DRC draws ran. The ECO layout's clock report matches release 1.0's
+(insertion within 2 ps, the clock wire above the leaf buffers unchanged; run r10), and hold at FF is +4.6 ps in both
+modes. Review finding R4-1 asked that sign-off's DRC read every one of the die's 384 windows of the ECO layout. Its
+draws favour windows by their standard cells, and take a window with no cell (over the macros, in the die's margins
+and in the core's empty corner) about once in 48 draws, so this took 90 full draws, each with its own `--seed` and
+`--out` (runs r11 and r13 to r16): together they read all 384 windows, each draw clean, as `scripts/drc_windows.py`
+places their window files (run r16). Our own clip check (`make eco1-drc-clips`, run r13), latch-up check
+(`make eco1-latchup`, run r14) and spare-cell check (`make eco1-spares`, run r17) stay as extra cover; none of them is
+sign-off. The figures below come from run r12 unless named; run r17 gave the same.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
 on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
-1.0 stays signed off, and `make` still rebuilds it: run r12 rebuilt its layout byte for byte and signed it off again.
-Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start reset and
-the timing model check) passed in both runs. Its DRC was clean in four draws of 77 windows (run r07).
+1.0 stays signed off, and `make` still rebuilds it: runs r12 and r17 rebuilt its layout byte for byte and signed it
+off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
+reset and the timing model check) passed in runs r08, r12 and r17. Its DRC was clean in four draws of 77 windows
+(run r07).
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
@@ -134,8 +138,8 @@ listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`),
 `make eco1-spares-fails` (the spare cells' mix, places, ties, outputs and clocks against the specification and the
 integration notes), and `make eco1-latchup` with
 `make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0), and
-`make drc-windows-fails` (the placing of sign-off's DRC window files by `scripts/drc_windows.py`). The chip team's notes are in
-`doc/integration.rst`.
+`make drc-windows-fails` (the placing of sign-off's DRC window files by `scripts/drc_windows.py`). The chip team's
+notes are in `doc/integration.rst`.
 
 ## Known weaknesses
 
@@ -170,6 +174,7 @@ integration notes), and `make eco1-latchup` with
   as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
   20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
   passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, in 1,287 s at commit 1021e50
-  with four sign-off DRC draws running beside it, and in 1,150 s at commit 2076a14 in a fresh clone with an empty `HOME`.
+  with four sign-off DRC draws running beside it, in 1,150 s at commit 2076a14 and in 1,176 s at
+  commit a14c9db, each in a fresh clone with an empty `HOME`.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
