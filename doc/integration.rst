@@ -476,8 +476,10 @@ table and the specification: the mix of each of the 43 clusters, every cell plac
 place, each tie net driven by its own tie cell alone and reaching every input and D pin of its cluster and nothing
 else, every output open, and each flip-flop's clock on the table's leaf net, which must be a leaf of the ungated
 ``core_clk`` or ``ring_clk`` tree and clock the release register nearest to the cluster's place.
-``make eco1-spares-fails`` takes one NOR2 input off its tie net in a copy of the layout and names another leaf net
-for one cluster in a copy of this table, and requires the check to fail on those three pins and nothing else.
+``make eco1-spares-fails`` takes one NOR2 input off its tie net, moves one spare flip-flop to the leaf net of a
+cluster 215 um away and another to the output of a clock gate in a copy of the layout, and names another leaf net for
+one cluster in a copy of this table. It requires the check to fail on each of these (eight faults) and on nothing
+else.
 
 .. list-table::
    :header-rows: 1

@@ -160,12 +160,15 @@ eco1-spares: eco1-gds
 	$(PYTHON_EXE) scripts/spare_cells.py $(ECO1_PNR)/6_final.def $(PNR_DIR)/6_final.def $(SPARE_NOTES) \
 		$(ECO1_DIR)/checks/spare_cells.txt $(SPARE_LEFS)
 
-# A copy of the layout with one input of a spare NOR2 taken off its tie net, and a copy of the notes
-# that name another leaf net for one cluster's flip-flops: the check must fail on both, and on
-# nothing else.
+# A copy of the layout with one input of a spare NOR2 taken off its tie net, one spare flip-flop moved to
+# the leaf net of a far cluster and one to the output of a clock gate, and a copy of the notes that
+# names another leaf net for one cluster's flip-flops: the check must fail on each, and on nothing else.
 eco1-spares-fails: eco1-gds
 	@mkdir -p $(ECO1_DIR)/checks/spares_fails
-	sed 's/ ( spare_05_nor2_1 B )//' $(ECO1_PNR)/6_final.def > $(ECO1_DIR)/checks/spares_fails/eco.def
+	sed -e 's/ ( spare_05_nor2_1 B )//' \
+		-e 's/ ( spare_09_flop_0 CLK )//' -e 's/( spare_00_flop_1 CLK )/& ( spare_09_flop_0 CLK )/' \
+		-e 's/ ( spare_11_flop_1 CLK )//' -e 's/( u_fifo.u_head_gate.u_cell GCLK )/& ( spare_11_flop_1 CLK )/' \
+		$(ECO1_PNR)/6_final.def > $(ECO1_DIR)/checks/spares_fails/eco.def
 	sed '/``spare_07``/,+2 s/``clknet_leaf_[0-9]*_/``clknet_leaf_0_/' $(SPARE_NOTES) \
 		> $(ECO1_DIR)/checks/spares_fails/notes.rst
 	status=0; $(PYTHON_EXE) scripts/spare_cells.py $(ECO1_DIR)/checks/spares_fails/eco.def $(PNR_DIR)/6_final.def \
@@ -175,4 +178,8 @@ eco1-spares-fails: eco1-gds
 	grep -x 'FAULT spare_05_nor2_1 B is not on spare_05_tie_lo' $(ECO1_DIR)/checks/spares_fails/report.txt
 	grep -E '^FAULT spare_07_flop_0 CLK is on \S+, the integration notes say clknet_leaf_0_' \
 		$(ECO1_DIR)/checks/spares_fails/report.txt
-	test $$(grep -c '^FAULT' $(ECO1_DIR)/checks/spares_fails/report.txt) -eq 3
+	grep -E '^FAULT spare_09_flop_0 CLK is on \S+, whose nearest release register lies' \
+		$(ECO1_DIR)/checks/spares_fails/report.txt
+	grep -E '^FAULT spare_11_flop_1 CLK is on \S+, which is not a plain core_clk or ring_clk tree \(root cell u_fifo' \
+		$(ECO1_DIR)/checks/spares_fails/report.txt
+	test $$(grep -c '^FAULT' $(ECO1_DIR)/checks/spares_fails/report.txt) -eq 8

@@ -327,7 +327,7 @@ def main():
                 faults.append(f"{name} CLK is on {net}, which is not a plain core_clk or ring_clk tree (root {source})")
             on_net = [abs(x - px) + abs(y - py) for x, y, n, _ in plain if n == net]
             if not on_net:
-                faults.append(f"{name} CLK is on {net}, which clocks no release register")
+                faults.append(f"{name} CLK is on {net}, which clocks no release register on a plain tree")
             elif min(on_net) > nearest + ROUNDING_UM:
                 faults.append(f"{name} CLK is on {net}, whose nearest release register lies {min(on_net):.1f} um "
                               f"from the cluster, against {nearest:.1f} um for the nearest one")
