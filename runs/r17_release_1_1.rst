@@ -30,7 +30,9 @@ RTL and netlist, random-start reset at three seeds, and the timing model check a
 The clone was then taken to commit a14c9db, which adds the spare-cell check, and ``make eco1-spares`` and
 ``make eco1-spares-fails`` ran in it without rebuilding anything (the GDS's MD5 sum unchanged): 645 spare cells in 43
 clusters, no fault. The failing case found the input that it takes off its tie net and the two flip-flops whose leaf
-net it renames in a copy of the table, and nothing else.
+net it renames in a copy of the table, and nothing else. Commit 3a43da8 then widened the failing case to every rule
+of the check (a flip-flop on a far leaf net and one behind a clock gate as well, eight faults); it passed on the
+working build of the same layout, not in this clone.
 
 Excerpts: ``r17_signoff.txt`` and ``r17_signoff_eco1.txt`` (sign-off in ``make signoff``), ``r17_release.txt`` (the
 release run), ``r17_spare_cells.txt`` (the spare-cell check and its failing case). The ECO layout's clock report, aged
