@@ -19,8 +19,9 @@ CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 .PHONY: own-checks own-checks-fails clock-report clock-report-fails cell-report cell-report-fails \
 	scan-sim scan-sim-fails reset-sim reset-sim-fails reset-sim-random reset-sim-random-fails
 
-own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random model-check
-own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails model-check-fails
+own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random model-check flat-hold
+own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails model-check-fails \
+	flat-hold-fails
 
 # CELL MODELS
 # The kit models the R flavor only. The L and SL copies differ from it in the cell names alone.
@@ -259,6 +260,44 @@ model-check-fails: $(MODEL_DIR)/SS/layout.txt $(PNR_VIEWS)/$(PNR_TOP)_SS.lib $(P
 		echo "model check passed a setup arc 25 ps late"; exit 1; fi
 	cat $(MODEL_DIR)/fails/table.txt
 	grep -q "^SS  *tri_tvalid .* setup .*FAIL$$" $(MODEL_DIR)/fails/table.txt
+
+# FLAT HOLD AT FF
+# The block's netlist and SPEF from the views, timed alone and as a child of a chip wrapper
+# (read_spef -path), in each mode with the view's FF constraints. The chip drives each clock pin
+# from a BUFx12f whose load takes the pin's transition from ideal to the 60 ps limit. Fails on a
+# negative hold slack between the block's registers.
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_CORNER = FF
+FLAT_LOADS ?= 0 30 60 100
+FLAT_VIEWS = $(PNR_VIEWS)/$(PNR_TOP).v $(PNR_VIEWS)/$(PNR_TOP).spef \
+	$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_$(mode)_$(FLAT_CORNER).sdc)
+
+# $(call flat_run,MODE,FLAT,EXTRA HOLD UNCERTAINTY,RUN DIRECTORY)
+flat_run = mkdir -p $(4) && CHECK_VIEWS=$(PNR_VIEWS) CHECK_DESIGN=$(PNR_TOP) CHECK_MODE=$(1) \
+	CHECK_CORNER=$(FLAT_CORNER) CHECK_FLAT=$(2) CHECK_LOADS='$(FLAT_LOADS)' CHECK_EXTRA_HOLD=$(3) \
+	CHECK_RESULT=$(4)/$(1)_$(2).txt $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/flat_hold.tcl \
+	> $(4)/$(1)_$(2).log 2>&1 || { tail -5 $(4)/$(1)_$(2).log; false; }
+
+.PHONY: flat-hold flat-hold-fails
+
+flat-hold: $(FLAT_VIEWS) scripts/flat_hold.tcl
+	@status=0; \
+	for mode in $(PNR_VIEW_MODES); do \
+		for flat in 0 1; do \
+			rm -f $(FLAT_DIR)/$${mode}_$${flat}.txt; \
+			$(call flat_run,$${mode},$${flat},0,$(FLAT_DIR)) || status=1; \
+		done; \
+	done; \
+	echo "mode  corner timing  load fF  core_clk pin ps  ring_clk pin ps  hold ps  endpoint"; \
+	cat $(FLAT_DIR)/*_[01].txt 2> /dev/null; \
+	if [ $$status = 0 ]; then echo "FLAT HOLD PASS"; else echo "FLAT HOLD FAIL"; fi; exit $$status
+
+# With 6 ps more hold uncertainty the chip's copy must fail in func mode.
+flat-hold-fails: $(FLAT_VIEWS) scripts/flat_hold.tcl
+	@mkdir -p $(FLAT_DIR)/fails
+	if $(call flat_run,func,1,6,$(FLAT_DIR)/fails); then \
+		echo "flat hold passed with 6 ps more hold uncertainty"; exit 1; fi
+	grep -m1 "internal hold of" $(FLAT_DIR)/fails/func_1.log
 
 # LATCH-UP DISTANCE
 # The platform deck's latch-up rule reaches 30 um, beyond the margin of a DRC window or clip, so
