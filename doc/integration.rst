@@ -69,8 +69,13 @@ The block's worst internal hold slack at FF is +4.6 ps in both modes, with the 1
 specification already taken (runs r08 and r12); the worst path runs on a scan input between two registers of the
 output stage. The model holds no internal path, so a chip that times the block through its model does not see it.
 Timed flat, with the block's netlist and SPEF inside the chip's, a block's internal hold has been seen to read a few
-picoseconds worse than when the block is timed alone, so a flat check at the chip should confirm these paths. We have
-not run such a check, since there is no chip here.
+picoseconds worse than when the block is timed alone. ``make flat-hold`` times the views' netlist and SPEF at FF in
+both modes alone and as the one instance of a chip wrapper (``read_spef -path``, the view's constraints moved under
+the instance), with each clock pin driven by a ``BUFx12f`` whose load takes the pin's transition from 5 ps to 56 ps.
+The worst hold between the block's registers read the same in every case, +4.96 ps for release 1.0 and +4.89 ps for
+release 1.1 (run r18, against +4.6 ps from sign-off's own extraction), because the clock pin lies on the common path
+of every such pair. The check does not model the chip's own tree or constraints, so a flat check at the chip should
+still confirm these paths.
 
 The model leaves out every exception that ends at a clock or passes a pin. These are the one-period bounds on the
 crossings between ``core_clk`` and ``ring_clk``, the hold exclusions between the two clocks, and the bound on the

@@ -195,3 +195,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (default draw)
      - 8,726
+   * - r18
+     - af3a630
+     - hold at FF between the block's registers, alone and inside a chip wrapper with clock pin transitions of 5 to
+       56 ps, both releases: no change (+4.96 and +4.89 ps)
+     - 
+     - 
+     - +4.89 (FF)
+     - 
+     - 
+     - 
