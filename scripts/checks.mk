@@ -19,9 +19,9 @@ CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 .PHONY: own-checks own-checks-fails clock-report clock-report-fails cell-report cell-report-fails \
 	scan-sim scan-sim-fails reset-sim reset-sim-fails reset-sim-random reset-sim-random-fails
 
-own-checks: clock-report cell-report scan-sim reset-sim reset-sim-random model-check flat-hold
-own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails reset-sim-fails reset-sim-random-fails model-check-fails \
-	flat-hold-fails
+own-checks: clock-report cell-report scan-sim stil-sim reset-sim reset-sim-random model-check flat-hold
+own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails stil-sim-fails reset-sim-fails reset-sim-random-fails \
+	model-check-fails flat-hold-fails
 
 # CELL MODELS
 # The kit models the R flavor only. The L and SL copies differ from it in the cell names alone.
@@ -114,6 +114,35 @@ scan-sim-fails: $(SCAN_NETLIST) $(CHECKS_CELL_MODELS) tb/ogm_scan_tb.sv scripts/
 	if $(call scan_run,$(SCAN_DIR)/fails/netlist.v,$(SCAN_DIR)/fails); then \
 		echo "scan shift passed a flop with its enable tied low"; exit 1; fi
 	grep -m3 "SCAN MISMATCH\|SCAN FAIL" $(SCAN_DIR)/fails/sim.log
+
+# STIL LOAD, CAPTURE AND UNLOAD
+# The views' netlist with each scan cell read where the STIL file puts it: four random loads,
+# each followed by one capture edge and an unload, compared cell by cell and bit by bit.
+STIL_DIR = $(CHECKS_DIR)/stil
+STIL_FILE = $(PNR_VIEWS)/$(PNR_TOP)_scan.stil
+STIL_NETLIST = $(PNR_VIEWS)/$(PNR_TOP).v
+
+# $(call stil_run,STIL,RUN DIRECTORY)
+stil_run = mkdir -p $(2) && python3 scripts/stil_cells.py $(1) $(STIL_NETLIST) $(2)/stil_cells.svh && \
+	$(call checks_sim,$(CHECKS_SIM_GATE) +incdir+$(2) tb/ogm_stil_tb.sv $(STIL_NETLIST) $(CHECKS_MACRO_MODELS) \
+	$(CHECKS_CELL_MODELS),ogm_stil_tb,+seed=$(SCAN_SEED),$(2)/sim.log)
+
+.PHONY: stil-sim stil-sim-fails
+
+stil-sim: $(STIL_FILE) $(STIL_NETLIST) $(CHECKS_CELL_MODELS) tb/ogm_stil_tb.sv scripts/stil_cells.py
+	$(call stil_run,$(STIL_FILE),$(STIL_DIR)) || { tail -15 $(STIL_DIR)/sim.log; exit 1; }
+	tail -3 $(STIL_DIR)/sim.log
+	grep -q "^STIL PASS" $(STIL_DIR)/sim.log
+
+# A STIL file with the first inversion mark of chain 1 taken off must fail the load.
+stil-sim-fails: $(STIL_FILE) $(STIL_NETLIST) $(CHECKS_CELL_MODELS) tb/ogm_stil_tb.sv scripts/stil_cells.py
+	@mkdir -p $(STIL_DIR)/fails
+	awk '/ScanChain "chain1"/ { chain = 1 } chain && !done && sub(/^ *! /, "            ") { done = 1 } { print }' \
+		$(STIL_FILE) > $(STIL_DIR)/fails/scan.stil
+	! cmp -s $(STIL_FILE) $(STIL_DIR)/fails/scan.stil
+	if $(call stil_run,$(STIL_DIR)/fails/scan.stil,$(STIL_DIR)/fails); then \
+		echo "STIL run passed a chain with an inversion mark taken off"; exit 1; fi
+	grep -m3 "STIL MISMATCH\|STIL FAIL" $(STIL_DIR)/fails/sim.log
 
 # RESET
 # Both resets at their minimum length from an unknown state, on the RTL and on the
