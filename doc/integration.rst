@@ -397,6 +397,12 @@ each chain inverts once per flip-flop. In run r06 the core chains hold 1,414 or 
 output. It is read from the routed netlist, and ``make views`` fails where that order differs from the one that the
 placement stage stitched. A cell marked ``!`` holds the complement of the cell before it.
 
+``make stil-sim`` reads the STIL file as a test tool would. After both resets it shifts four random patterns into the
+views' netlist, checks every cell's stored value against the file's order and inversion marks, captures with one edge
+of ``scan_en`` low and checks the unloaded bits against the cells' captured values. It passed on both releases, 45,668
+bits loaded and as many unloaded (run r19). It runs at zero delay, so it says nothing of shift or capture timing,
+which sign-off times in ``shift`` and ``func`` mode.
+
 Power
 -----
 

@@ -205,3 +205,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r19
+     - 315d703
+     - the STIL file of both releases read back against the views' netlist: 4 patterns loaded, captured and
+       unloaded, 45,668 bits each way, no mismatch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

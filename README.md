@@ -47,8 +47,8 @@ to the whole run of the sign-off command `signoff` (run r08), and `signoff run s
 on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
 1.0 stays signed off, and `make` still rebuilds it: runs r12 and r17 rebuilt its layout byte for byte and signed it
 off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
-reset and the timing model check) passed in runs r08, r12 and r17; the flat hold check, added to them later, passed
-on both releases in run r18. Its DRC was clean in four draws of 77 windows
+reset and the timing model check) passed in runs r08, r12 and r17; the flat hold check and the STIL check, added to
+them later, passed on both releases in runs r18 and r19. Its DRC was clean in four draws of 77 windows
 (run r07).
 
 | target | limit | release 1.0 | release 1.1 | source |
@@ -129,6 +129,7 @@ Other targets: `make synth`, `make pnr`, `make pnr-final`, `make gds`, `make vie
 scan-inserted netlist, SPEF, SDC per mode and corner, STIL scan chains and the clock report in `build/views`),
 `make timing-reports` (setup and hold at SS with aging and hold at FF, both modes), `make model-check`,
 `make flat-hold` and `make flat-hold-fails` (internal hold at FF inside a chip wrapper),
+`make stil-sim` and `make stil-sim-fails` (load, capture and unload of every scan cell as the STIL file lists it),
 `make own-checks` and `make own-checks-fails`, `make signoff` (every stage of release 1.0 and of the ECO, the views,
 our own checks and the whole sign-off run of each, which record their figures in `runs/signoff.csv`), `make model`,
 `make model-faults`, `make early`, `make sim-lanes8`, `make mutant-lockstep` and `make mutant-lockstep-fails` (a
@@ -169,8 +170,10 @@ notes are in `doc/integration.rst`.
   more than three times as fast as `ring_clk` (interface, Resets).
 - The timing model's clock-to-output arcs are nominal, so the chip must derate the instance. The model check's late
   ring outputs read up to 8.2 ps short of the layout against a 10 ps margin (integration notes, Model check).
-- The scan chains' STIL file has not been read by a test-generation tool, and the scan shift run is at zero delay and
-  checks shifting only, not capture.
+- The scan chains' STIL file has not been read by a test-generation tool, since none on this machine serves a block
+  of this size. Our STIL check (`make stil-sim`, run r19) loads four random patterns into every cell as the file
+  describes it, captures once and unloads, on the views' netlist at zero delay. It generates no patterns, grades no
+  faults and checks no timing of shift or capture.
 - Our timing reports time the layout with the router's extraction, which read func setup at SS 16 ps below
   sign-off's figure on the same layout.
 - The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`.
