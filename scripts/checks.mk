@@ -19,9 +19,9 @@ CHECK_NETLIST ?= $(PNR_DIR)/$(CHECK_STAGE).v
 .PHONY: own-checks own-checks-fails clock-report clock-report-fails cell-report cell-report-fails \
 	scan-sim scan-sim-fails reset-sim reset-sim-fails reset-sim-random reset-sim-random-fails
 
-own-checks: clock-report cell-report scan-sim stil-sim reset-sim reset-sim-random model-check flat-hold
+own-checks: clock-report cell-report scan-sim stil-sim reset-sim reset-sim-random model-check flat-timing
 own-checks-fails: clock-report-fails cell-report-fails scan-sim-fails stil-sim-fails reset-sim-fails reset-sim-random-fails \
-	model-check-fails flat-hold-fails
+	model-check-fails flat-timing-fails
 
 # CELL MODELS
 # The kit models the R flavor only. The L and SL copies differ from it in the cell names alone.
@@ -290,43 +290,52 @@ model-check-fails: $(MODEL_DIR)/SS/layout.txt $(PNR_VIEWS)/$(PNR_TOP)_SS.lib $(P
 	cat $(MODEL_DIR)/fails/table.txt
 	grep -q "^SS  *tri_tvalid .* setup .*FAIL$$" $(MODEL_DIR)/fails/table.txt
 
-# FLAT HOLD AT FF
+# FLAT TIMING ACROSS THE HIERARCHY
 # The block's netlist and SPEF from the views, timed alone and as a child of a chip wrapper
-# (read_spef -path), in each mode with the view's FF constraints. The chip drives each clock pin
-# from a BUFx12f whose load takes the pin's transition from ideal to the 60 ps limit. Fails on a
-# negative hold slack between the block's registers.
+# (read_spef -path), in each mode with the view's constraints: setup and hold at SS, hold at FF.
+# The chip drives each clock pin from a BUFx12f whose load takes the pin's transition from ideal
+# to just under the 60 ps limit at each corner. Fails on a negative slack between the block's
+# registers, and on a load that takes a pin past the limit.
 FLAT_DIR = $(CHECKS_DIR)/flat
-FLAT_CORNER = FF
-FLAT_LOADS ?= 0 30 60 100
+FLAT_LOADS_SS ?= 0 25 55
+FLAT_LOADS_FF ?= 0 30 60 100
+FLAT_SLEW_LIMIT = 60
+FLAT_SCENES = $(foreach mode,$(PNR_VIEW_MODES),$(mode):SS:setup+hold $(mode):FF:hold)
 FLAT_VIEWS = $(PNR_VIEWS)/$(PNR_TOP).v $(PNR_VIEWS)/$(PNR_TOP).spef \
-	$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_$(mode)_$(FLAT_CORNER).sdc)
+	$(foreach mode,$(PNR_VIEW_MODES),$(PNR_VIEWS)/$(PNR_TOP)_$(mode)_SS.sdc $(PNR_VIEWS)/$(PNR_TOP)_$(mode)_FF.sdc)
 
-# $(call flat_run,MODE,FLAT,EXTRA HOLD UNCERTAINTY,RUN DIRECTORY)
-flat_run = mkdir -p $(4) && CHECK_VIEWS=$(PNR_VIEWS) CHECK_DESIGN=$(PNR_TOP) CHECK_MODE=$(1) \
-	CHECK_CORNER=$(FLAT_CORNER) CHECK_FLAT=$(2) CHECK_LOADS='$(FLAT_LOADS)' CHECK_EXTRA_HOLD=$(3) \
-	CHECK_RESULT=$(4)/$(1)_$(2).txt $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/flat_hold.tcl \
-	> $(4)/$(1)_$(2).log 2>&1 || { tail -5 $(4)/$(1)_$(2).log; false; }
+# $(call flat_run,MODE,CORNER,CHECKS,FLAT,EXTRA HOLD UNCERTAINTY,RUN DIRECTORY,LOADS)
+flat_run = mkdir -p $(6) && CHECK_VIEWS=$(PNR_VIEWS) CHECK_DESIGN=$(PNR_TOP) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	CHECK_CHECKS="$(3)" CHECK_FLAT=$(4) CHECK_LOADS="$(7)" CHECK_SLEW_LIMIT=$(FLAT_SLEW_LIMIT) \
+	CHECK_EXTRA_HOLD=$(5) \
+	CHECK_RESULT=$(6)/$(1)_$(2)_$(4).txt $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/flat_timing.tcl \
+	> $(6)/$(1)_$(2)_$(4).log 2>&1 || { tail -5 $(6)/$(1)_$(2)_$(4).log; false; }
 
-.PHONY: flat-hold flat-hold-fails
+.PHONY: flat-timing flat-timing-fails
 
-flat-hold: $(FLAT_VIEWS) scripts/flat_hold.tcl
+flat-timing: $(FLAT_VIEWS) scripts/flat_timing.tcl
 	@status=0; \
-	for mode in $(PNR_VIEW_MODES); do \
+	for scene in $(FLAT_SCENES); do \
+		mode=$${scene%%:*}; rest=$${scene#*:}; corner=$${rest%%:*}; checks=$$(echo $${rest#*:} | tr + ' '); \
+		if [ $$corner = SS ]; then loads='$(FLAT_LOADS_SS)'; else loads='$(FLAT_LOADS_FF)'; fi; \
 		for flat in 0 1; do \
-			rm -f $(FLAT_DIR)/$${mode}_$${flat}.txt; \
-			$(call flat_run,$${mode},$${flat},0,$(FLAT_DIR)) || status=1; \
+			rm -f $(FLAT_DIR)/$${mode}_$${corner}_$${flat}.txt; \
+			$(call flat_run,$${mode},$${corner},$${checks},$${flat},0,$(FLAT_DIR),$${loads}) || status=1; \
 		done; \
 	done; \
-	echo "mode  corner timing  load fF  core_clk pin ps  ring_clk pin ps  hold ps  endpoint"; \
-	cat $(FLAT_DIR)/*_[01].txt 2> /dev/null; \
-	if [ $$status = 0 ]; then echo "FLAT HOLD PASS"; else echo "FLAT HOLD FAIL"; fi; exit $$status
+	echo "mode  corner check timing  load fF  core_clk pin ps  ring_clk pin ps  slack ps  endpoint"; \
+	for scene in $(FLAT_SCENES); do \
+		mode=$${scene%%:*}; rest=$${scene#*:}; corner=$${rest%%:*}; \
+		cat $(FLAT_DIR)/$${mode}_$${corner}_0.txt $(FLAT_DIR)/$${mode}_$${corner}_1.txt 2> /dev/null || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; exit $$status
 
-# With 6 ps more hold uncertainty the chip's copy must fail in func mode.
-flat-hold-fails: $(FLAT_VIEWS) scripts/flat_hold.tcl
+# With 6 ps more hold uncertainty the chip's copy must fail hold at FF in func mode.
+flat-timing-fails: $(FLAT_VIEWS) scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)/fails
-	if $(call flat_run,func,1,6,$(FLAT_DIR)/fails); then \
-		echo "flat hold passed with 6 ps more hold uncertainty"; exit 1; fi
-	grep -m1 "internal hold of" $(FLAT_DIR)/fails/func_1.log
+	if $(call flat_run,func,FF,hold,1,6,$(FLAT_DIR)/fails,$(FLAT_LOADS_FF)); then \
+		echo "flat timing passed with 6 ps more hold uncertainty"; exit 1; fi
+	grep -m1 "internal hold slack of" $(FLAT_DIR)/fails/func_FF_1.log
 
 # LATCH-UP DISTANCE
 # The platform deck's latch-up rule reaches 30 um, beyond the margin of a DRC window or clip, so

@@ -4,6 +4,8 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set flat $::env(CHECK_FLAT)
 set loads $::env(CHECK_LOADS)
+set slew_limit $::env(CHECK_SLEW_LIMIT)
+set checks $::env(CHECK_CHECKS)
 set extra_hold $::env(CHECK_EXTRA_HOLD)
 set result_file $::env(CHECK_RESULT)
 set work_dir [file dirname $result_file]
@@ -122,7 +124,7 @@ if {$extra_hold != 0} {
     }
 }
 
-# HOLD BETWEEN THE BLOCK'S REGISTERS
+# PATHS BETWEEN THE BLOCK'S REGISTERS
 # Port paths are the chip's own and are timed against the model, so only register-to-register
 # paths inside the block count here. The clock pins' load sets their transition.
 set registers [all_registers -edge_triggered]
@@ -137,26 +139,36 @@ foreach load [expr {$flat ? $loads : 0}] {
     }
     set slews [lmap pin $clock_pins {
         expr {$flat ? [format %.1f [get_property [get_pins $prefix$pin] slew_max_rise]] : "ideal"}}]
-    set path [lindex [find_timing_paths -path_delay min -from $registers -to $data_pins \
-        -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq ""} {
-        error "no hold path between registers in mode $mode at $corner"
+    foreach slew $slews pin $clock_pins {
+        if {$flat && $slew > $slew_limit} {
+            error "a load of $load fF takes $pin to $slew ps at $corner, past the $slew_limit ps limit"
+        }
     }
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack]} {
-        error "hold slack '$slack' in mode $mode at $corner is not a number"
+    foreach check $checks {
+        set path [lindex [find_timing_paths -path_delay [dict get {setup max hold min} $check] \
+            -from $registers -to $data_pins -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "no $check path between registers in mode $mode at $corner"
+        }
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} {
+            error "$check slack '$slack' in mode $mode at $corner is not a number"
+        }
+        lappend lines [format "%-5s %-6s %-5s %-6s %6.1f %13s %13s %8.2f  %s" $mode $corner $check \
+            [expr {$flat ? "chip" : "block"}] $load {*}$slews $slack \
+            [get_full_name [get_property $path endpoint]]]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $check]
+        }
     }
-    lappend lines [format "%-5s %-6s %-6s %6.1f %13s %13s %8.2f  %s" $mode $corner \
-        [expr {$flat ? "chip" : "block"}] $load {*}$slews $slack \
-        [get_full_name [get_property $path endpoint]]]
-    if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-    }
+}
+if {$worst eq ""} {
+    error "no load and no check given for mode $mode at $corner"
 }
 set file [open $result_file w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
-if {$worst < 0} {
-    error "internal hold of $worst ps in mode $mode at $corner"
+if {[lindex $worst 0] < 0} {
+    error "internal [lindex $worst 1] slack of [lindex $worst 0] ps in mode $mode at $corner"
 }
