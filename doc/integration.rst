@@ -69,13 +69,14 @@ The block's worst internal hold slack at FF is +4.6 ps in both modes, with the 1
 specification already taken (runs r08 and r12); the worst path runs on a scan input between two registers of the
 output stage. The model holds no internal path, so a chip that times the block through its model does not see it.
 Timed flat, with the block's netlist and SPEF inside the chip's, a block's internal hold has been seen to read a few
-picoseconds worse than when the block is timed alone. ``make flat-hold`` times the views' netlist and SPEF at FF in
-both modes alone and as the one instance of a chip wrapper (``read_spef -path``, the view's constraints moved under
-the instance), with each clock pin driven by a ``BUFx12f`` whose load takes the pin's transition from 5 ps to 56 ps.
-The worst hold between the block's registers read the same in every case, +4.96 ps for release 1.0 and +4.89 ps for
-release 1.1 (run r18, against +4.6 ps from sign-off's own extraction), because the clock pin lies on the common path
-of every such pair. The check does not model the chip's own tree or constraints, so a flat check at the chip should
-still confirm these paths.
+picoseconds worse than when the block is timed alone. ``make flat-timing`` times the views' netlist and SPEF in both
+modes, setup and hold at SS and hold at FF, alone and as the one instance of a chip wrapper (``read_spef -path``, the
+view's constraints moved under the instance), with each clock pin driven by its own ``BUFx12f`` whose load takes the
+pin's transition up to 58 ps. Between registers of one tree nothing moved: hold at FF read +4.96 ps for release 1.0
+and +4.89 ps for release 1.1 at every load (run r20, against +4.6 ps from sign-off's own extraction), because the
+clock pin lies on the common path of every such pair. Paths between the two trees in ``shift`` do lose slack, as
+described under `Shift mode`_. The check does not model the chip's own tree or constraints, so a flat check at the
+chip should still confirm these paths.
 
 The model leaves out every exception that ends at a clock or passes a pin. These are the one-period bounds on the
 crossings between ``core_clk`` and ``ring_clk``, the hold exclusions between the two clocks, and the bound on the
@@ -255,6 +256,15 @@ port, ``scan_en`` included, is timed against it. The chip must drive both pins o
 clock source with matched arrival at the two pins, since the block's shift constraints take them as one clock with no
 skew between the pins. A mismatch between the pins adds to the block's own skew on the paths between the two trees
 (for example the synchronizers of the configuration handshake) and on the ring ports.
+
+The two pins' drivers are not a common path for these paths, so the grade's derates act on each of them apart. In
+``make flat-timing`` (run r20) each pin had its own ``BUFx12f``, and the worst shift hold at SS, from
+``u_config.status_data[11]`` on the core tree to ``u_regs.triangle_shadow[11]`` on the ring tree, fell from +12.0 ps
+with ideal pins to +10.7 ps at 8 ps and +4.1 ps at 58 ps of pin transition (release 1.1). The slower edge lengthens
+each driver and each tree's first buffer, and the late derate on the capture side and the early one on the launch side
+turn that into skew. In shift the chip should therefore drive both pins of an instance from one net with a sharp edge,
+or time its two drivers against the 10.2 ps of shift hold slack at SS that sign-off reads with the constraints'
+driving cell (run r12).
 
 Inside the block the ``ring_clk`` tree is delayed at its root by a chain of ten ``BUFx4`` buffers, so that its mean
 insertion at SS matches that of the ``core_clk`` tree. In run r06 the mean clock arrival at SS was 267.9 ps on the ring

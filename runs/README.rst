@@ -215,3 +215,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r20
+     - 25c4af8
+     - flat timing across the hierarchy, setup and hold at SS and hold at FF in both modes: passes; shift hold at SS
+       between the two trees falls from +12.03 to +4.07 ps as both pins reach 58 ps of transition
+     - +31.95
+     - 
+     - +4.07 (SS, shift, chip)
+     - 
+     - 
+     - 

@@ -45,3 +45,5 @@ uncertainty in func mode and fails as it should, at -1.04 ps (release 1.0) and -
 Not covered: the wrapper has no tree, spine or constraints of a real chip, and one instance stands for the four. The
 few picoseconds seen elsewhere are therefore not reproduced here, and the integration notes still ask for a flat check
 at the chip. Excerpt: ``r18_flat_hold.txt``.
+
+Commit 25c4af8 later widened the check to setup and hold at SS and renamed it ``make flat-timing`` (run r20).

@@ -47,8 +47,8 @@ to the whole run of the sign-off command `signoff` (run r08), and `signoff run s
 on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
 1.0 stays signed off, and `make` still rebuilds it: runs r12 and r17 rebuilt its layout byte for byte and signed it
 off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
-reset and the timing model check) passed in runs r08, r12 and r17; the flat hold check and the STIL check, added to
-them later, passed on both releases in runs r18 and r19. Its DRC was clean in four draws of 77 windows
+reset and the timing model check) passed in runs r08, r12 and r17; the flat timing check and the STIL check, added to
+them later, passed on both releases in runs r19 and r20. Its DRC was clean in four draws of 77 windows
 (run r07).
 
 | target | limit | release 1.0 | release 1.1 | source |
@@ -128,7 +128,7 @@ release 1.1 (`make eco1-function-checks`).
 Other targets: `make synth`, `make pnr`, `make pnr-final`, `make gds`, `make views` (GDS, LEF, Liberty at SS and FF,
 scan-inserted netlist, SPEF, SDC per mode and corner, STIL scan chains and the clock report in `build/views`),
 `make timing-reports` (setup and hold at SS with aging and hold at FF, both modes), `make model-check`,
-`make flat-hold` and `make flat-hold-fails` (internal hold at FF inside a chip wrapper),
+`make flat-timing` and `make flat-timing-fails` (timing between the block's registers inside a chip wrapper),
 `make stil-sim` and `make stil-sim-fails` (load, capture and unload of every scan cell as the STIL file lists it),
 `make own-checks` and `make own-checks-fails`, `make signoff` (every stage of release 1.0 and of the ECO, the views,
 our own checks and the whole sign-off run of each, which record their figures in `runs/signoff.csv`), `make model`,
@@ -160,9 +160,12 @@ notes are in `doc/integration.rst`.
   (`scripts/drc_windows.py`), checked against the draw's markers. A run of the deck on the whole GDS at once did not
   finish in two hours (run r14).
 - The block's worst internal hold slack at FF is +4.6 ps in both modes. A chip that times the block flat may read
-  it a few picoseconds worse than the block alone reads it (integration notes, Timing model). Our flat check
-  (`make flat-hold`, run r18) reads the views inside a minimal chip wrapper and finds no change for clock pin
-  transitions up to 56 ps, but it has no real chip's tree or constraints.
+  it a few picoseconds worse than the block alone reads it (integration notes, Timing model). Our flat timing check
+  (`make flat-timing`, runs r18 and r20) reads the views inside a minimal chip wrapper and finds no change within
+  either clock tree for pin transitions up to 58 ps, but it has no real chip's tree or constraints.
+- In scan shift the two clock pins' drivers are an uncommon clock path. With one `BUFx12f` at each pin, shift hold at
+  SS between the two trees fell from +12.0 ps to +4.1 ps as the pins' transition rose to 58 ps (run r20), so the chip
+  must drive both pins from one net or time its drivers against that slack (integration notes, Shift mode).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
   access. The spare cells are checked for their cells, places, ties, open outputs and clocks
   (`make eco1-spares`), but not simulated.
