@@ -106,6 +106,9 @@ foreach command {get_cells get_nets current_instance} {
         error "$sdc_file uses $command, which the chip's copy does not move"
     }
 }
+if {[regexp -all {get_pins } $sdc_text] != [regexp -all {get_pins \{} $sdc_text]} {
+    error "$sdc_file names a pin without braces, which the chip's copy does not move"
+}
 if {$flat} {
     if {![regsub -all -line {^current_design \S+$} $sdc_text "current_design ${design}_chip" sdc_text]} {
         error "no current_design in $sdc_file"
