@@ -77,6 +77,7 @@ signoff: pnr-final gds views pnr-routed-picture eco1-views
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
 	$(MAKE) eco1-spares
+	$(MAKE) eco1-spares-sim
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
 

@@ -183,3 +183,37 @@ eco1-spares-fails: eco1-gds
 	grep -E '^FAULT spare_11_flop_1 CLK is on \S+, which is not a plain core_clk or ring_clk tree \(root cell u_fifo' \
 		$(ECO1_DIR)/checks/spares_fails/report.txt
 	test $$(grep -c '^FAULT' $(ECO1_DIR)/checks/spares_fails/report.txt) -eq 8
+
+# SPARE CELLS IN SIMULATION
+# The ECO's views netlist with the clocks running after both resets: every spare cell's open output
+# must settle to its value with all inputs tied low, so the tie cells drive, no input floats and
+# every spare flip-flop sees clock edges.
+SPARE_SIM_DIR = $(ECO1_DIR)/checks/spare_sim
+SPARE_SIM_NETLIST = $(ECO1_DIR)/views/$(PNR_TOP).v
+
+# $(call spare_sim_run,NETLIST,RUN DIRECTORY)
+spare_sim_run = mkdir -p $(2) && python3 scripts/spare_sim.py $(1) $(2)/spare_cells.svh && \
+	$(call checks_sim,$(CHECKS_SIM_GATE) +incdir+$(2) tb/ogm_spare_tb.sv $(1) $(CHECKS_MACRO_MODELS) \
+	$(CHECKS_CELL_MODELS),ogm_spare_tb,,$(2)/sim.log)
+
+.PHONY: eco1-spares-sim eco1-spares-sim-fails
+
+eco1-spares-sim: eco1-views $(CHECKS_CELL_MODELS) tb/ogm_spare_tb.sv scripts/spare_sim.py
+	$(call spare_sim_run,$(SPARE_SIM_NETLIST),$(SPARE_SIM_DIR)) || { tail -15 $(SPARE_SIM_DIR)/sim.log; exit 1; }
+	tail -1 $(SPARE_SIM_DIR)/sim.log
+	grep -q "^SPARE PASS" $(SPARE_SIM_DIR)/sim.log
+
+# A copy of the netlist with one input of a spare NOR2 and the clock of a spare flip-flop left open:
+# both must fail, and nothing else.
+eco1-spares-sim-fails: eco1-views $(CHECKS_CELL_MODELS) tb/ogm_spare_tb.sv scripts/spare_sim.py
+	@mkdir -p $(SPARE_SIM_DIR)/fails
+	awk '/ spare_05_nor2_1 \(/ { cell = 1 } cell && sub(/\.B\(spare_05_tie_lo\)/, ".B()") { cell = 0 } \
+		/ spare_09_flop_0 \(/ { sub(/\.CLK\([^)]*\)/, ".CLK()") } { print }' \
+		$(SPARE_SIM_NETLIST) > $(SPARE_SIM_DIR)/fails/netlist.v
+	test $$(diff $(SPARE_SIM_NETLIST) $(SPARE_SIM_DIR)/fails/netlist.v | grep -c '^>') -eq 2
+	if $(call spare_sim_run,$(SPARE_SIM_DIR)/fails/netlist.v,$(SPARE_SIM_DIR)/fails); then \
+		echo "spare-cell run passed an open input and an open clock"; exit 1; fi
+	grep "SPARE MISMATCH" $(SPARE_SIM_DIR)/fails/sim.log
+	grep -q "SPARE MISMATCH spare_05_nor2_1 " $(SPARE_SIM_DIR)/fails/sim.log
+	grep -q "SPARE MISMATCH spare_09_flop_0 " $(SPARE_SIM_DIR)/fails/sim.log
+	test $$(grep -c "SPARE MISMATCH" $(SPARE_SIM_DIR)/fails/sim.log) -eq 2
