@@ -211,6 +211,8 @@ the failing case, its severity, what we changed (or why nothing), and the test o
      - Clock report of the ECO layout and hold at FF in the ECO sign-off run (run r10). ``make eco1-spares`` checks
        on the routed layout that each spare flop's clock is a leaf of the ungated tree that clocks the release
        register nearest to its cluster, and that D and every spare input sit on the cluster's tie net (run r17).
+       ``make eco1-spares-sim`` shows every spare flop clocked and every spare output at its tied value in
+       simulation (run r21).
    * - R4-1
      - Sign-off's DRC reads 77 of the 384 windows of a draw, and release 1.0 rests on four draws, which read 163
        distinct windows and left 221 unread.

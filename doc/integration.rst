@@ -502,6 +502,11 @@ cluster 215 um away and another to the output of a clock gate in a copy of the l
 one cluster in a copy of this table. It requires the check to fail on each of these (eight faults) and on nothing
 else.
 
+``make eco1-spares-sim`` (``tb/ogm_spare_tb.sv``, part of ``make signoff``) simulates the ECO's views netlist from an
+unknown state with both clocks running after the resets, and requires every spare cell's open output to hold its
+value with all inputs low: 0 on the tie cells, AO22 and XOR2 gates, 1 on the others and on each flip-flop's QN. It
+passed on all 645 (run r21). Its failing case leaves one NOR2 input and one flip-flop's clock open.
+
 .. list-table::
    :header-rows: 1
 

@@ -225,3 +225,12 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r21
+     - 37e9230
+     - the 645 spare cells of release 1.1 in simulation: every open output at its tied value, clocks running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

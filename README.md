@@ -39,7 +39,7 @@ draws favour windows by their standard cells, and take a window with no cell (ov
 and in the core's empty corner) about once in 48 draws, so this took 90 full draws, each with its own `--seed` and
 `--out` (runs r11 and r13 to r16): together they read all 384 windows, each draw clean, as `scripts/drc_windows.py`
 places their window files (run r16). Our own clip check (`make eco1-drc-clips`, run r13), latch-up check
-(`make eco1-latchup`, run r14) and spare-cell check (`make eco1-spares`, run r17) stay as extra cover; none of them is
+(`make eco1-latchup`, run r14) and spare-cell checks (`make eco1-spares`, run r17, and `make eco1-spares-sim`, run r21) stay as extra cover; none of them is
 sign-off. The figures below come from run r12 unless named; run r17 gave the same.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
@@ -139,10 +139,10 @@ sign-off survivor beside the RTL, outside CI). For the ECO: `make eco1-src` (the
 `make eco1-drc-clips-fails` (the platform's DRC deck on flat clips of the windows that sign-off's draws did not read,
 listed in `runs/r13_drc_windows.txt`; KLayout's Python module in `$PYTHON_EXE`), `make eco1-spares` with
 `make eco1-spares-fails` (the spare cells' mix, places, ties, outputs and clocks against the specification and the
-integration notes), and `make eco1-latchup` with
-`make eco1-latchup-fails` (the latch-up distance on the whole GDS; `make latchup` for release 1.0), and
-`make drc-windows-fails` (the placing of sign-off's DRC window files by `scripts/drc_windows.py`). The chip team's
-notes are in `doc/integration.rst`.
+integration notes), `make eco1-spares-sim` with `make eco1-spares-sim-fails` (every spare output at its tied value in
+simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-up distance on the whole GDS;
+`make latchup` for release 1.0), and `make drc-windows-fails` (the placing of sign-off's DRC window files by
+`scripts/drc_windows.py`). The chip team's notes are in `doc/integration.rst`.
 
 ## Known weaknesses
 
@@ -168,7 +168,7 @@ notes are in `doc/integration.rst`.
   must drive both pins from one net or time its drivers against that slack (integration notes, Shift mode).
 - The five registers that ECO 1 adds and its 86 spare flip-flops are not on the scan chains, so they have no scan
   access. The spare cells are checked for their cells, places, ties, open outputs and clocks
-  (`make eco1-spares`), but not simulated.
+  (`make eco1-spares`) and simulated only with their inputs tied (`make eco1-spares-sim`, run r21), not in use.
 - Delivery of a command whose request rises at the edge at which a ring reset takes effect rests on `core_clk` being
   more than three times as fast as `ring_clk` (interface, Resets).
 - The timing model's clock-to-output arcs are nominal, so the chip must derate the instance. The model check's late
