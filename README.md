@@ -39,8 +39,9 @@ draws favour windows by their standard cells, and take a window with no cell (ov
 and in the core's empty corner) about once in 48 draws, so this took 90 full draws, each with its own `--seed` and
 `--out` (runs r11 and r13 to r16): together they read all 384 windows, each draw clean, as `scripts/drc_windows.py`
 places their window files (run r16). Our own clip check (`make eco1-drc-clips`, run r13), latch-up check
-(`make eco1-latchup`, run r14) and spare-cell checks (`make eco1-spares`, run r17, and `make eco1-spares-sim`, run r21) stay as extra cover; none of them is
-sign-off. The figures below come from run r12 unless named; run r17 gave the same.
+(`make eco1-latchup`, run r14) and spare-cell checks (`make eco1-spares`, run r17, and `make eco1-spares-sim`, run
+r21) stay as extra cover; none of them is sign-off. The figures below come from run r12 unless named; run r17 gave the
+same.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
