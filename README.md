@@ -180,7 +180,8 @@ simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-u
   faults and checks no timing of shift or capture.
 - Our timing reports time the layout with the router's extraction, which read func setup at SS 16 ps below
   sign-off's figure on the same layout.
-- The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`.
+- The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`. A
+  paired run found no partner for 144 of the reference's registers and gave no answer (`tools/README.rst`).
 - CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
   as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
   20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
