@@ -234,3 +234,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r22
+     - ad528ef
+     - ``make signoff`` from a fresh clone with the new own checks: SIGNOFF PASS for ``ogm_mapper`` (28) and
+       ``ogm_mapper-eco1`` (29), own checks pass, layouts byte for byte those of r17
+     - +47.4
+     - 
+     - +4.6 (FF)
+     - 
+     - 0 (default draw)
+     - 8,726

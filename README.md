@@ -29,7 +29,8 @@ whole sign-off run of each configuration (run r17, 94 min). Both ended on **SIGN
 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no release cell moved, 8 removed, 730 added).
 `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its result: **SIGNOFF PASS** with 30 checks passed,
 record included, in 2,851 s (`runs/excerpts/r17_release.txt`). Release 1.1 is therefore signed off, and release 1.0
-stays signed off.
+stays signed off. `make signoff` at commit ad528ef, with the own checks added since (flat timing, STIL and spare-cell
+simulation), rebuilt both layouts byte for byte and ended on the same two SIGNOFF PASS lines (run r22).
 
 Both layouts of run r17 are byte for byte those that commit 2ebc0d4 built first from a fresh clone (run r12, with the
 same sign-off lines and figures), on which the DRC draws ran. The ECO layout's clock report matches release 1.0's
@@ -40,17 +41,17 @@ and in the core's empty corner) about once in 48 draws, so this took 90 full dra
 `--out` (runs r11 and r13 to r16): together they read all 384 windows, each draw clean, as `scripts/drc_windows.py`
 places their window files (run r16). Our own clip check (`make eco1-drc-clips`, run r13), latch-up check
 (`make eco1-latchup`, run r14) and spare-cell checks (`make eco1-spares`, run r17, and `make eco1-spares-sim`, run
-r21) stay as extra cover; none of them is sign-off. The figures below come from run r12 unless named; run r17 gave the
-same.
+r21) stay as extra cover; none of them is sign-off. The figures below come from run r12 unless named; runs r17 and
+r22 gave the same.
 
 Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
 to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
 on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
-1.0 stays signed off, and `make` still rebuilds it: runs r12 and r17 rebuilt its layout byte for byte and signed it
-off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
+1.0 stays signed off, and `make` still rebuilds it: runs r12, r17 and r22 rebuilt its layout byte for byte and signed
+it off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
 reset and the timing model check) passed in runs r08, r12 and r17; the flat timing check and the STIL check, added to
-them later, passed on both releases in runs r19 and r20. Its DRC was clean in four draws of 77 windows
-(run r07).
+them later, passed on both releases in runs r19 and r20 and again in run r22. Its DRC was clean in four draws of 77
+windows (run r07).
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
