@@ -188,7 +188,7 @@ simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-u
   20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
   passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, in 1,287 s at commit 1021e50
   with four sign-off DRC draws running beside it, in 1,150 s at commit 2076a14, in 1,176 s at
-  commit a14c9db, in 1,199 s at commit 1ee72d4 and in 1,267 s at commit a20c0df (with short own-check runs beside
-  it), each in a fresh clone with an empty `HOME`.
+  commit a14c9db, in 1,199 s at commit 1ee72d4, in 1,267 s at commit a20c0df (with short own-check runs beside
+  it) and in 1,270 s at commit 437a894, each in a fresh clone with an empty `HOME`.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
