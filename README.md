@@ -184,11 +184,15 @@ simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-u
 - The equivalence check of our own flow compares registers free, not paired, and with `golden_x: dont_care`. A
   paired run found no partner for 144 of the reference's registers and gave no answer (`tools/README.rst`).
 - CI now also runs sign-off's lock, design, bench and mutant checks on the patched copy of release 1.1. With coverage
-  as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over the
-  20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it CI
-  passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, in 1,287 s at commit 1021e50
-  with four sign-off DRC draws running beside it, in 1,150 s at commit 2076a14, in 1,176 s at
-  commit a14c9db, in 1,199 s at commit 1ee72d4, in 1,267 s at commit a20c0df (with short own-check runs beside
-  it) and in 1,270 s at commit 437a894, each in a fresh clone with an empty `HOME`.
+  as well it passed in 1,236 s in a fresh clone with an empty `HOME` on an idle machine (commit f5e5629), just over
+  the 20-minute aim, so coverage of the patched copy is left to `make signoff` (run r12: 99.3% of lines). Without it
+  CI passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, in 1,287 s at commit 1021e50 with
+  four sign-off DRC draws running beside it, in 1,150 s at commit 2076a14, in 1,176 s at commit a14c9db, in 1,199 s at
+  commit 1ee72d4, in 1,267 s at commit a20c0df (with short own-check runs beside it) and in 1,270 s at commit 437a894,
+  each in a fresh clone with an empty `HOME`. The patched copy's bench takes most of that time. On the build of run
+  r22, sign-off's bench check on it took 748 s, 11 minutes of it in compiling the bench, because the bench compiler
+  inlines the command test and its ring-access tasks into one function of about 137,000 lines of C++. Marking those
+  tasks not to be inlined was refused by the compiler, since they use the bench's own variables. Release 1.0's bench
+  check took 56 s in CI.
 - The replay queue's match against queued entries never changes an outcome under the current issue rule, by the
   Murphi models; it is kept for order if the queue's priority ever changes.
