@@ -23,14 +23,14 @@ release 1.0. The change is a patch in `eco/` that make applies to a copy of the 
 sign-off configuration `signoff/ogm_mapper_eco1.toml` (`ogm_mapper-eco1`) are described in the specification (ECO 1)
 and the integration notes (Release 1.1).
 
-Release 1.1 is commit 1e6791e, the first with `signoff/pending` empty. From a fresh clone of it with an empty build
-folder and an empty `HOME`, `make signoff` rebuilt release 1.0 and the ECO, ran our own checks on both layouts and the
-whole sign-off run of each configuration (run r17, 94 min). Both ended on **SIGNOFF PASS**: `ogm_mapper` with 28
-checks passed, `ogm_mapper-eco1` with 29 (frozen included: no release cell moved, 8 removed, 730 added).
-`signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its result: **SIGNOFF PASS** with 30 checks passed,
-record included, in 2,851 s (`runs/excerpts/r17_release.txt`). Release 1.1 is therefore signed off, and release 1.0
-stays signed off. `make signoff` at commit ad528ef, with the own checks added since (flat timing, STIL and spare-cell
-simulation), rebuilt both layouts byte for byte and ended on the same two SIGNOFF PASS lines (run r22).
+Release 1.1 is commit 1e6791e (tag `release-1.1`), the first with `signoff/pending` empty. From a fresh clone of it
+with an empty build folder and an empty `HOME`, `make signoff` rebuilt release 1.0 and the ECO, ran our own checks on
+both layouts and the whole sign-off run of each configuration (run r17, 94 min). Both ended on **SIGNOFF PASS**:
+`ogm_mapper` with 28 checks passed, `ogm_mapper-eco1` with 29 (frozen included: no release cell moved, 8 removed, 730
+added). `signoff run signoff/ogm_mapper_eco1.toml --release` then ran on its result: **SIGNOFF PASS** with 30 checks
+passed, record included, in 2,851 s (`runs/excerpts/r17_release.txt`). Release 1.1 is therefore signed off, and
+release 1.0 stays signed off. `make signoff` at commit ad528ef, with the own checks added since (flat timing, STIL and
+spare-cell simulation), rebuilt both layouts byte for byte and ended on the same two SIGNOFF PASS lines (run r22).
 
 Both layouts of run r17 are byte for byte those that commit 2ebc0d4 built first from a fresh clone (run r12, with the
 same sign-off lines and figures), on which the DRC draws ran. The ECO layout's clock report matches release 1.0's
@@ -44,14 +44,14 @@ places their window files (run r16). Our own clip check (`make eco1-drc-clips`, 
 r21) stay as extra cover; none of them is sign-off. The figures below come from run r12 unless named; runs r17 and
 r22 gave the same.
 
-Release 1.0 is commit 08d8e0f. From a fresh clone with an empty build folder, `make signoff` ran once from synthesis
-to the whole run of the sign-off command `signoff` (run r08), and `signoff run signoff/ogm_mapper.toml --release` ran
-on its result. Both ended on **SIGNOFF PASS** (28 checks passed, and 29 with the record in the release run). Release
-1.0 stays signed off, and `make` still rebuilds it: runs r12, r17 and r22 rebuilt its layout byte for byte and signed
-it off again. Its own checks (`make own-checks`: clock report, cell report, scan shift, four-state reset, random-start
-reset and the timing model check) passed in runs r08, r12 and r17; the flat timing check and the STIL check, added to
-them later, passed on both releases in runs r19 and r20 and again in run r22. Its DRC was clean in four draws of 77
-windows (run r07).
+Release 1.0 is commit 08d8e0f (tag `release-1.0`). From a fresh clone with an empty build folder, `make signoff` ran
+once from synthesis to the whole run of the sign-off command `signoff` (run r08), and
+`signoff run signoff/ogm_mapper.toml --release` ran on its result. Both ended on **SIGNOFF PASS** (28 checks passed,
+and 29 with the record in the release run). Release 1.0 stays signed off, and `make` still rebuilds it: runs r12, r17
+and r22 rebuilt its layout byte for byte and signed it off again. Its own checks (`make own-checks`: clock report,
+cell report, scan shift, four-state reset, random-start reset and the timing model check) passed in runs r08, r12 and
+r17; the flat timing check and the STIL check, added to them later, passed on both releases in runs r19 and r20 and
+again in run r22. Its DRC was clean in four draws of 77 windows (run r07).
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
