@@ -286,6 +286,12 @@ Resets
   Each must be held low for at least four cycles of its own clock with that clock running.
 - When both resets are asserted together, as at power-up, ``core_rst_n`` must stay low until ``ring_rst_n`` has been
   low for four ``ring_clk`` cycles (:doc:`interface`, Resets).
+- A ring reset of one node drops the bytes that arrive while it is in effect, but the bytes that the node forwarded
+  before cannot be recalled, and a packet has no start marker. A packet cut this way leaves the node and the nodes
+  after it out of step, and a write can land on the wrong register, for example a grid clear in another mapper. So
+  ``ring_rst_n`` of one node may be asserted only while no packet is on the ring, from before the pin falls until the
+  reset has ended. Otherwise the ring master and every node are reset together.
+- A core reset ends a sweep without ``grid_tlast``, so the grid consumer must be reset with ``core_rst_n``.
 - Each reset pin is sampled only by the first flop of its synchronizer, within one core period (938 ps) of the pin.
   The chip must hold its own path to the pin to that bound with the same ``set_max_delay -ignore_clock_latency``, and
   needs no hold check on it.

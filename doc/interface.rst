@@ -43,7 +43,7 @@ Ports
      - in
      - 1
      - ``core_clk``
-     - one-cycle pulse that closes a frame
+     - frame pulse: each rising edge of ``core_clk`` at which it is high is one pulse that closes a frame
    * - ``grid_tvalid``, ``grid_tdata``, ``grid_tlast``
      - out
      - 1, 256, 1
@@ -115,8 +115,9 @@ side, and the mapper clips.
 
 A triangle is accepted at each rising edge of ``core_clk`` at which ``tri_tvalid`` and ``tri_tready`` are both high.
 ``tri_tready`` is low while either reset is in effect in the core, while the configuration is not valid (see
-`Configuration crossing`_), from the arrival of a clear command until the clear has ended, and while the input FIFO
-(128 triangles) is full.
+`Configuration crossing`_), from the arrival of a clear command until the clear has ended, while the input FIFO
+(128 triangles) is full, and for one cycle after an accepted triangle when the FIFO's next write slot has not come. So
+a burst is taken at one triangle every two cycles, with at most two in consecutive cycles.
 
 Covered cells
 -------------
@@ -165,8 +166,15 @@ that bank's word, with cell 4b + m in ``grid_tdata[32l + 8m + 7 : 32l + 8m]``. A
 ``grid_tlast`` is high on beat 1,023 only. ``grid_tready`` low holds the stream and the sweep without loss. At full rate a
 sweep takes 1,024 cycles.
 
+A sweep ends at its last grid read, the read of word address 255. That read waits for one of the three output slots,
+so it comes when between 1,011 and 1,015 beats of the sweep have been taken (1,013 at ``LANES`` = 8), counting a beat
+taken at the edge of the read, whatever ``grid_tready`` does. The remaining 9 to 13 beats may still be held after it.
+From that edge the frame no longer counts as closed, ``FRAME_COUNT`` counts the sweep and the core's sweep-running
+bit, which ``STATUS`` bit 2 shows, is 0.
+
 One closed frame may wait while another is swept. A ``frame_sync`` pulse that arrives while two frames are closed and
-not yet fully swept is ignored and counted in ``OVERRUN_COUNT``. A frame with no triangles is swept like any other.
+the first one's sweep has not ended is ignored and counted in ``OVERRUN_COUNT``. A pulse sampled at the edge before the
+last grid read, or later, is taken. A frame with no triangles is swept like any other.
 
 Clear
 -----
@@ -224,7 +232,7 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``DECAY_SHIFT``
      - read, write
      - 3
-     - bits 2:0, decay shift s
+     - bits 2:0 decay shift s, bits 7:3 read as 0
    * - 0x03
      - ``CLASS_MASK_LO``
      - read, write
@@ -239,8 +247,8 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``STATUS``
      - read
      - 
-     - bit 0 configuration valid, bit 1 clear pending or running, bit 2 sweep running, bit 3 overrun clear
-       pending (1.1)
+     - bit 0 configuration valid, bit 1 clear pending or running, bit 2 sweep running (until its last grid read),
+       bit 3 overrun clear pending (1.1)
    * - 0x06, 0x07
      - ``TRIANGLE_COUNT``
      - read
@@ -250,7 +258,7 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
      - ``FRAME_COUNT``
      - read
      - 0
-     - sweeps ended
+     - sweeps ended (at their last grid read)
    * - 0x09
      - ``OVERRUN_COUNT``
      - read
@@ -259,8 +267,16 @@ unchanged. Every byte leaves on ``ring_out`` exactly one ``ring_clk`` cycle afte
 
 Other addresses read as 0 and ignore writes. ``TRIANGLE_COUNT`` and ``FRAME_COUNT`` wrap, because software reads them
 as rates. ``OVERRUN_COUNT`` wraps in release 1.0 and holds at 255 from release 1.1. Bits of ``STATUS`` that the table
-does not name read as 0. ``STATUS`` and the counters are shadows of core state
-and lag it by the crossing, a few hundred nanoseconds at most. A ring reset returns the shadows to 0 until the next copy.
+does not name read as 0.
+
+The counters and ``STATUS`` bits 1 and 2 are shadows of core state, loaded by status copies that the core sends one
+after another. Outside the resets, a read returns a value that the core held at most 12 ``ring_clk`` plus 10
+``core_clk`` cycles before it (129 ns at the nominal clocks). A ring reset returns the shadows to 0 until the next
+copy. A core reset stops the status copies. From the edge at which it takes effect until the first copy after it,
+whose snapshot is taken at the 64th ``core_clk`` edge after the edge at which the reset ends, the counters and
+``STATUS`` bits 1 and 2 keep the values of the last snapshot taken before the reset. ``STATUS`` bit 0 follows the
+core's configuration through a synchronizer, so it reads 0 within one ``core_clk`` plus three ``ring_clk`` cycles of
+the edge at which a core reset takes effect, until the configuration has been copied again.
 
 Configuration crossing
 ----------------------
@@ -300,20 +316,23 @@ count reads 1 for one such pulse at c3), and one sampled at c2 or earlier is wip
 
 - bit 1 is set while grid-clear is pending in the ring, while a command with bit 0 is taken or requested, from the
   acknowledge of such a command until the second status copy after it, and while the core reports a clear pending or
-  running. An overrun clear alone never sets it.
+  running, which includes the zero pass after a core reset. An overrun clear alone never sets it.
 - bit 3 is set while overrun-clear is pending in the ring, while a command with bit 1 is taken or requested, and from
   the acknowledge of such a command until the second status copy after it. The first status copy after the acknowledge
   may have been taken in the core before the command arrived, and the second was taken after it. Once bit 3 reads 0,
   a read of ``OVERRUN_COUNT`` shows the count after the clear. A ring reset clears bit 3 and the shadows together,
   so after one the count reads 0 until the next status copy, whether or not the command was delivered.
 
-The count then reads 0, or the number of pulses ignored since the clear, up to 255.
+The count then reads 0, or the number of pulses ignored since the clear, up to 255. The second status copy after the
+acknowledge reaches the ring at most 20 ``ring_clk`` plus 18 ``core_clk`` cycles after the ``core_clk`` edge at which
+the core acknowledges the command (c3 above), which is 217 ns at the nominal clocks.
 
 Resets
 ------
 
 Both resets are active low and are synchronized in their own domain, on assertion as well as release. A reset takes
 effect at the third rising edge of its clock after the port falls, and ends at the third rising edge after it rises.
+Inputs sampled at the edge at which a reset ends are ignored, and the first input taken is sampled at the next edge.
 The minimum length is four cycles of the domain's clock, with that clock running. When both resets are
 asserted together, as at power-up, ``core_rst_n`` must also stay low until ``ring_rst_n`` has been low for four
 ``ring_clk`` cycles. Otherwise the core could leave reset while the ring's copier is still in an unknown state, take a
@@ -327,18 +346,23 @@ copy of garbage for a configuration register and briefly run with it.
    * - ``core_rst_n`` alone
      - empties the FIFO, the pipeline and the replay queue and drops every triangle in them, clears the core
        configuration (not valid), the frame state and the core counters, and then writes zero to the whole grid.
-       ``tri_tready`` stays low until the configuration has been copied again and the zero pass has ended. The ring keeps
-       its registers and keeps serving packets.
+       ``tri_tready`` stays low until the configuration has been copied again and the zero pass has ended. A sweep in
+       progress ends without ``grid_tlast``, so the grid consumer must be reset with ``core_rst_n``. The ring keeps its
+       configuration registers and keeps serving packets. The status copies stop, and the counters and ``STATUS`` bits 1
+       and 2 keep their last snapshot until the first copy after the reset (see `Register ring`_).
    * - ``ring_rst_n`` alone
-     - returns the ring registers to their reset values, drops a packet that is passing through, and copies the reset
-       values to the core. The core keeps its grid, FIFO and traffic running; configuration stays valid, and the new
-       values take effect as they arrive. The ring registers and the copier are reset at the edge after the one at
-       which the reset takes effect at the ports. So a command is dropped when the reset takes effect at edge n + 1
-       or earlier (see `Commands`_), including one that the copier has taken at n + 1 and only loaded. When the reset
-       takes effect at n + 2 or later, the request has risen at or before that edge and the command completes, because
-       the core delivers it at c3, before the copier could load a new item. The request is then high for one
-       ``ring_clk`` cycle only, which the core sees because its clock is more than three times as fast. The counters keep counting, and the
-       shadows read 0 until the next status copy.
+     - returns the ring registers to their reset values and copies the reset values to the core. The node drops the
+       bytes that arrive from the edge at which the reset takes effect until it has ended, and has already forwarded
+       the bytes before them. A packet cut by the reset leaves this node and the nodes after it out of step, so a ring
+       reset is applied to one node only while no packet is on the ring, from before the pin falls until the reset has
+       ended. Otherwise the ring master and every node are reset together. The core keeps its grid, FIFO and traffic
+       running; configuration stays valid, and the new values take effect as they arrive. The ring registers and the
+       copier are reset at the edge after the one at which the reset takes effect at the ports. So a command is
+       dropped when the reset takes effect at edge n + 1 or earlier (see `Commands`_), including one that the copier
+       has taken at n + 1 and only loaded. When the reset takes effect at n + 2 or later, the request has risen at or
+       before that edge and the command completes, because the core delivers it at c3, before the copier could load a
+       new item. The request is then high for one ``ring_clk`` cycle only, which the core sees because its clock is
+       more than three times as fast. The counters keep counting, and the shadows read 0 until the next status copy.
    * - both
      - everything above.
 
@@ -384,4 +408,5 @@ Requests that meet
    * - ring reset taking effect at edge n + 2 or later (1.1)
      - the command is delivered
    * - core reset while a command is held or requested (1.1)
-     - the counters are 0 after the reset; a command whose request is still high is delivered after the reset ends
+     - the counters read 0 from the first status copy after the reset; a command whose request is still high is
+       delivered after the reset ends

@@ -137,6 +137,11 @@ output.
   stamps that follow a sweep are ordered by the same bypass and replay rules.
 - A frame boundary is released, and ``FRAME_COUNT`` incremented, at the sweep's last issue. A frame pulse at that same
   edge is recorded, not counted as an overrun.
+- The last issue needs the credit of the slot that address 252 frees when its last beat, beat 1,011 of the sweep,
+  enters the output register. By that edge 1,011 beats have been taken. The release counts in the next cycle, so the
+  issue comes one or two edges later, at the next odd cycle, and at ``LANES`` = 4 the second half of address 255 is
+  issued two edges after that. At most one beat is taken at each edge, so the sweep's last issue finds 1,011 to 1,013
+  beats taken at ``LANES`` = 8 and 1,011 to 1,015 at ``LANES`` = 4, whatever ``grid_tready`` does.
 - The decay shift is latched when each frame sweep starts.
 - A clear waits while any boundary is pending, and a clear command during a zero pass queues a second pass.
 
@@ -155,6 +160,16 @@ acknowledge, and the data held stable while the request is high (the ``qualified
 request only when it sees the other side's acknowledge low, so a reset of either side alone completes the handshake
 cleanly. The core's one received bit per register makes the valid flag independent of where a reset falls in a copy
 pass. The status snapshot crosses the other way by a second handshake of the same kind.
+
+A step of either handshake acts on the other side at most four cycles of that side's clock after it is made: two
+synchronizer stages, one edge lost to a metastable sample, and the edge of the register that acts. From one capture of
+the status in the ring to the next, the core drops its request (4 ``core_clk`` cycles), the ring drops its acknowledge
+(4 ``ring_clk``), the core takes a new snapshot (4 ``core_clk``), raises its request (1 ``core_clk``) and the ring
+captures (4 ``ring_clk``), so a copy follows the last within 8 ``ring_clk`` plus 9 ``core_clk`` cycles. A snapshot
+reaches the shadows within 1 ``core_clk`` plus 4 ``ring_clk`` cycles, and a read sees it until the next copy lands, so
+a read returns a value at most 12 ``ring_clk`` plus 10 ``core_clk`` cycles old. The ring sees a command's acknowledge
+within 4 ``ring_clk`` cycles and then waits for two more captures, which bounds the tail of ``STATUS`` bits 1 and 3 at
+20 ``ring_clk`` plus 18 ``core_clk`` cycles after the acknowledge. :doc:`interface` gives these bounds.
 
 Scan and clock gating
 ---------------------
