@@ -244,3 +244,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 0 (default draw)
      - 8,726
+   * - r23
+     - 5dfb3d1
+     - release 1.1's RTL in a scratch bench at both ``LANES`` values: the bounds that the interface now gives for the
+       shadows, the end of a sweep and the triangle accept spacing hold
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
