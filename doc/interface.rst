@@ -271,12 +271,14 @@ does not name read as 0.
 
 The counters and ``STATUS`` bits 1 and 2 are shadows of core state, loaded by status copies that the core sends one
 after another. Outside the resets, a read returns a value that the core held at most 12 ``ring_clk`` plus 10
-``core_clk`` cycles before it (129 ns at the nominal clocks). A ring reset returns the shadows to 0 until the next
-copy. A core reset stops the status copies. From the edge at which it takes effect until the first copy after it,
-whose snapshot is taken at the 64th ``core_clk`` edge after the edge at which the reset ends, the counters and
-``STATUS`` bits 1 and 2 keep the values of the last snapshot taken before the reset. ``STATUS`` bit 0 follows the
-core's configuration through a synchronizer, so it reads 0 within one ``core_clk`` plus three ``ring_clk`` cycles of
-the edge at which a core reset takes effect, until the configuration has been copied again.
+``core_clk`` cycles before it (129 ns at the nominal clocks). A ring reset returns the shadows to 0 until the first
+copy after it. That copy carries a snapshot that the core took before the reset ended, so the bound above holds from
+the second copy after the reset, which lands at most 11 ``ring_clk`` plus 9 ``core_clk`` cycles after the reset ends
+(118 ns at the nominal clocks). A core reset stops the status copies. From the edge at which it takes effect until the
+first copy after it, whose snapshot is taken at the 64th ``core_clk`` edge after the edge at which the reset ends, the
+counters and ``STATUS`` bits 1 and 2 keep the values of the last snapshot taken before the reset. ``STATUS`` bit 0
+follows the core's configuration through a synchronizer, so it reads 0 within one ``core_clk`` plus three ``ring_clk``
+cycles of the edge at which a core reset takes effect, until the configuration has been copied again.
 
 Configuration crossing
 ----------------------
@@ -321,11 +323,14 @@ count reads 1 for one such pulse at c3), and one sampled at c2 or earlier is wip
   the acknowledge of such a command until the second status copy after it. The first status copy after the acknowledge
   may have been taken in the core before the command arrived, and the second was taken after it. Once bit 3 reads 0,
   a read of ``OVERRUN_COUNT`` shows the count after the clear. A ring reset clears bit 3 and the shadows together,
-  so after one the count reads 0 until the next status copy, whether or not the command was delivered.
+  whether or not the command was delivered. The count then reads 0 until the first status copy after the reset, and
+  may read the count from before the clear until the second (see `Register ring`_).
 
 The count then reads 0, or the number of pulses ignored since the clear, up to 255. The second status copy after the
 acknowledge reaches the ring at most 20 ``ring_clk`` plus 18 ``core_clk`` cycles after the ``core_clk`` edge at which
-the core acknowledges the command (c3 above), which is 217 ns at the nominal clocks.
+the core acknowledges the command (c3 above), which is 217 ns at the nominal clocks, unless a core reset takes effect
+before it. Bit 3 then falls by the second status copy after the reset, which reaches the ring at most 74 ``core_clk``
+plus 12 ``ring_clk`` cycles after the reset ends (189 ns at the nominal clocks).
 
 Resets
 ------
@@ -362,7 +367,9 @@ copy of garbage for a configuration register and briefly run with it.
        has taken at n + 1 and only loaded. When the reset takes effect at n + 2 or later, the request has risen at or
        before that edge and the command completes, because the core delivers it at c3, before the copier could load a
        new item. The request is then high for one ``ring_clk`` cycle only, which the core sees because its clock is
-       more than three times as fast. The counters keep counting, and the shadows read 0 until the next status copy.
+       more than three times as fast. The counters keep counting. The shadows read 0 until the first status copy
+       after the reset, which carries a snapshot taken before the reset ended, and are current from the second (see
+       `Register ring`_).
    * - both
      - everything above.
 

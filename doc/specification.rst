@@ -169,7 +169,17 @@ captures (4 ``ring_clk``), so a copy follows the last within 8 ``ring_clk`` plus
 reaches the shadows within 1 ``core_clk`` plus 4 ``ring_clk`` cycles, and a read sees it until the next copy lands, so
 a read returns a value at most 12 ``ring_clk`` plus 10 ``core_clk`` cycles old. The ring sees a command's acknowledge
 within 4 ``ring_clk`` cycles and then waits for two more captures, which bounds the tail of ``STATUS`` bits 1 and 3 at
-20 ``ring_clk`` plus 18 ``core_clk`` cycles after the acknowledge. :doc:`interface` gives these bounds.
+20 ``ring_clk`` plus 18 ``core_clk`` cycles after the acknowledge.
+
+A ring reset holds the ring's acknowledge low from its first edge. The core raises its request with a snapshot within
+5 ``core_clk`` cycles, before even the shortest ring reset ends, and holds both through the reset, so the ring captures
+that old snapshot within 3 ``ring_clk`` cycles after the reset ends, and the second copy after it lands within 11
+``ring_clk`` plus 9 ``core_clk`` cycles of the end. A core reset stops the copies until the snapshot at the 64th
+``core_clk`` edge after the reset ends. The request rises one edge later and the ring captures within 4 ``ring_clk``
+cycles, so the second copy after a core reset, which ends a tail of bit 3 that the reset cut, lands within 74
+``core_clk`` plus 12 ``ring_clk`` cycles of the end. The 64 edges cover the ring's acknowledge falling after the
+shortest core reset for a ``ring_clk`` period of up to 14.8 ns; with a slower ring clock the first snapshot can come
+later. :doc:`interface` gives these bounds.
 
 Scan and clock gating
 ---------------------
