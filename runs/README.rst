@@ -254,3 +254,13 @@ cell area without macros, in um2. Each run has a record beside this file.
      - 
      - 
      - 
+   * - r24
+     - 0ef081e
+     - release 1.1's RTL in a scratch bench at both ``LANES`` values: the status copies after a ring reset and
+       ``STATUS`` bit 3 across a core reset keep the bounds that the interface now gives
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
