@@ -323,8 +323,8 @@ count reads 1 for one such pulse at c3), and one sampled at c2 or earlier is wip
   the acknowledge of such a command until the second status copy after it. The first status copy after the acknowledge
   may have been taken in the core before the command arrived, and the second was taken after it. Once bit 3 reads 0,
   a read of ``OVERRUN_COUNT`` shows the count after the clear. A ring reset clears bit 3 and the shadows together,
-  whether or not the command was delivered. The count then reads 0 until the first status copy after the reset, and
-  may read the count from before the clear until the second (see `Register ring`_).
+  whether or not the command was delivered. ``OVERRUN_COUNT`` then reads 0 until the first status copy after the
+  reset, and may show its value from before the clear until the second (see `Register ring`_).
 
 The count then reads 0, or the number of pulses ignored since the clear, up to 255. The second status copy after the
 acknowledge reaches the ring at most 20 ``ring_clk`` plus 18 ``core_clk`` cycles after the ``core_clk`` edge at which
