@@ -194,11 +194,12 @@ simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-u
   CI passed in 1,172 s (19.5 min) at commit fe00bd3, in 1,171 s at commit 8b6808b, in 1,287 s at commit 1021e50 with
   four sign-off DRC draws running beside it, in 1,150 s at commit 2076a14, in 1,176 s at commit a14c9db, in 1,199 s at
   commit 1ee72d4, in 1,267 s at commit a20c0df (with short own-check runs beside it), in 1,270 s at commit 437a894,
-  each in a fresh clone with an empty `HOME`, and in 1,367 s at commit 5dfb3d1 and 686 s at commit 0ef081e on the CI
-  machine. The patched copy's bench takes most of that time. On the build of run r22, sign-off's bench check on it took 748 s, 11 minutes of it in
-  compiling the bench, because the bench compiler inlines the command test and its ring-access tasks into one function
-  of about 137,000 lines of C++. Marking those tasks not to be inlined was refused by the compiler, since they use the
-  bench's own variables. Release 1.0's bench check took 56 s in CI.
+  each in a fresh clone with an empty `HOME`, in 1,367 s at commit 5dfb3d1 and 686 s at commit 0ef081e on the CI
+  machine, and in 603 s at commit ff49c11 in a fresh clone with an empty `HOME`. The patched copy's bench takes most
+  of that time. On the build of run r22, sign-off's bench check on it took 748 s, 11 minutes of it in compiling the
+  bench, because the bench compiler inlines the command test and its ring-access tasks into one function of about
+  137,000 lines of C++. Marking those tasks not to be inlined was refused by the compiler, since they use the bench's
+  own variables. Release 1.0's bench check took 56 s in CI.
 - The bounds that the interface gives for the status shadows' lag, also after either reset, the end of a sweep and
   the triangle accept spacing are derived from the RTL and were checked only by scratch benches (runs r23 and r24).
   No test in the repository checks them, and the reference model does not time the shadows. By reasoning (run r24),
