@@ -204,7 +204,7 @@ Clocks
 - ``core_clk`` is 938 ps and ``ring_clk`` 10 ns. They are asynchronous, and the block carries its own synchronizers.
 - The crossings assume that ``ring_clk`` is much slower than ``core_clk``. After a core reset the core waits 64 core
   cycles before its first status copy, so that the ring side has dropped any request that was open, which holds for a
-  ``ring_clk`` period of up to 20 ns.
+  ``ring_clk`` period of up to 14.8 ns.
 - The block's clock tree starts at ``core_clk`` with its root buffer at the pin, in the south-east corner. A trunk on M7
   and M6 runs to an H-tree that feeds the four channels and the south band. ``ring_clk`` has a small tree of its own
   near the south pins, behind a chain of ten buffers at its root (see `Shift mode`_).

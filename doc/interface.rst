@@ -275,8 +275,9 @@ after another. Outside the resets, a read returns a value that the core held at 
 copy after it. That copy carries a snapshot that the core took before the reset ended, so the bound above holds from
 the second copy after the reset, which lands at most 11 ``ring_clk`` plus 9 ``core_clk`` cycles after the reset ends
 (118 ns at the nominal clocks). A core reset stops the status copies. From the edge at which it takes effect until the
-first copy after it, whose snapshot is taken at the 64th ``core_clk`` edge after the edge at which the reset ends, the
-counters and ``STATUS`` bits 1 and 2 keep the values of the last snapshot taken before the reset. ``STATUS`` bit 0
+first copy after it, the counters and ``STATUS`` bits 1 and 2 keep the values of the last snapshot taken before the
+reset. For a ``ring_clk`` period of up to 14.8 ns, the snapshot of that first copy is taken at the 64th ``core_clk``
+edge after the edge at which the reset ends. With a slower ring clock it can be taken later. ``STATUS`` bit 0
 follows the core's configuration through a synchronizer, so it reads 0 within one ``core_clk`` plus three ``ring_clk``
 cycles of the edge at which a core reset takes effect, until the configuration has been copied again.
 
@@ -330,7 +331,8 @@ The count then reads 0, or the number of pulses ignored since the clear, up to 2
 acknowledge reaches the ring at most 20 ``ring_clk`` plus 18 ``core_clk`` cycles after the ``core_clk`` edge at which
 the core acknowledges the command (c3 above), which is 217 ns at the nominal clocks, unless a core reset takes effect
 before it. Bit 3 then falls by the second status copy after the reset, which reaches the ring at most 74 ``core_clk``
-plus 12 ``ring_clk`` cycles after the reset ends (189 ns at the nominal clocks).
+plus 12 ``ring_clk`` cycles after the reset ends (189 ns at the nominal clocks), within the ``ring_clk`` limit given in
+`Register ring`_.
 
 Resets
 ------

@@ -177,9 +177,10 @@ that old snapshot within 3 ``ring_clk`` cycles after the reset ends, and the sec
 ``ring_clk`` plus 9 ``core_clk`` cycles of the end. A core reset stops the copies until the snapshot at the 64th
 ``core_clk`` edge after the reset ends. The request rises one edge later and the ring captures within 4 ``ring_clk``
 cycles, so the second copy after a core reset, which ends a tail of bit 3 that the reset cut, lands within 74
-``core_clk`` plus 12 ``ring_clk`` cycles of the end. The 64 edges cover the ring's acknowledge falling after the
-shortest core reset for a ``ring_clk`` period of up to 14.8 ns; with a slower ring clock the first snapshot can come
-later. :doc:`interface` gives these bounds.
+``core_clk`` plus 12 ``ring_clk`` cycles of the end. After the shortest core reset the core's request falls 67 edges
+before that snapshot, and the ring's acknowledge must fall and be seen by the core within them, in 4 ``ring_clk`` plus
+4 ``core_clk`` cycles. This limits the bounds after a core reset to a ``ring_clk`` period of up to 14.8 ns. With a
+slower ring clock the first snapshot can come later. :doc:`interface` gives these bounds.
 
 Scan and clock gating
 ---------------------

@@ -202,9 +202,9 @@ simulation), and `make eco1-latchup` with `make eco1-latchup-fails` (the latch-u
   own variables. Release 1.0's bench check took 56 s in CI.
 - The bounds that the interface gives for the status shadows' lag, also after either reset, the end of a sweep and
   the triangle accept spacing are derived from the RTL and were checked only by scratch benches (runs r23 and r24).
-  No test in the repository checks them, and the reference model does not time the shadows. By reasoning (run r24),
-  a core reset of the shortest length with a `ring_clk` period above 14.8 ns can delay the first status copy after
-  it beyond the 64th `core_clk` edge, and bit 3's tail beyond the interface's bound; at the nominal 10 ns it cannot.
+  No test in the repository checks them, and the reference model does not time the shadows. The bounds after a core
+  reset hold for a `ring_clk` period of up to 14.8 ns, as the interface and the integration notes state. That limit
+  comes from reasoning (run r24) with a synchronizer that loses an edge, which no bench run here models.
 - A ring reset of one node while a packet is on the ring leaves that node and the nodes after it out of step, since
   forwarded bytes cannot be recalled and a packet has no start marker. The chip must keep to the rule of the
   integration notes (Resets) and reset the whole ring otherwise.
